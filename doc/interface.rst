@@ -344,11 +344,12 @@ Reset          Minimum low time      Effect
 
 Each reset input passes through a two-flop synchronizer in its own domain, so
 the logic behind it enters and leaves reset up to 3 cycles of its clock after
-the input falls and rises. "In reset" below means that synchronized state. The
-registered outputs (``key_ready``, ``res_*``, ``rp_ack``, ``rp_rdata``) follow
-it one cycle later, so a key taken in the cycle in which the core enters reset
-is dropped with no result, and an ``rp_ack`` that is high stays high for that
-cycle. Their effects on the lookup and register ports are given here.
+the input falls and rises, and the command logic of the core up to 4 cycles.
+"In reset" below means that synchronized state. The registered outputs
+(``key_ready``, ``res_*``, ``rp_ack``, ``rp_rdata``) follow it one cycle
+later, so a key taken in the cycle in which the core enters reset is dropped
+with no result, and an ``rp_ack`` that is high stays high for that cycle.
+Their effects on the lookup and register ports are given here.
 
 - While the core is in reset, and until ``key_ready`` first rises after it, no
   key is taken and no result leaves. No result of a key taken before the reset

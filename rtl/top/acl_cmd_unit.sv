@@ -337,9 +337,20 @@ module acl_cmd_unit
   assign search_mode  = planner_search ? planner_search_mode : SEARCH_PROBE;
   assign search_from  = planner_search ? planner_search_from : {1'b0, slot_index};
 
+  // The command register sits at the crossing at the west end of the spine,
+  // and the operation of a DELETE or READ is decoded for banks as far as the
+  // east end. Both take the slot from a copy, which placement can put
+  // between them. The copy follows one cycle behind, and the probe keeps
+  // the command from running for four cycles after it is taken.
+  logic [INDEX_WIDTH-1:0] command_slot;
+
+  always_ff @(posedge clk) begin
+    command_slot <= slot_index;
+  end
+
   assign free_update       = sequencer_free | (state == RUN_DELETE & update_slot);
   assign free_update_free  = sequencer_free ? sequencer_free_mark : 1'b1;
-  assign free_update_index = sequencer_free ? sequencer_free_index : slot_index;
+  assign free_update_index = sequencer_free ? sequencer_free_index : command_slot;
 
   // ---------------------------------------------------------------------------
   // Operations for the update slot
@@ -351,8 +362,8 @@ module acl_cmd_unit
     command_op             = '0;
     command_op.entry_read  = state == RUN_READ;
     command_op.clear       = state == RUN_DELETE;
-    command_op.source_bank = slot_index[INDEX_WIDTH-1:SLOT_WIDTH];
-    command_op.source_slot = slot_index[SLOT_WIDTH-1:0];
+    command_op.source_bank = command_slot[INDEX_WIDTH-1:SLOT_WIDTH];
+    command_op.source_slot = command_slot[SLOT_WIDTH-1:0];
   end
 
   assign next_op_valid = sequencer_op_valid | state == RUN_DELETE | state == RUN_READ;

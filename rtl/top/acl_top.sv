@@ -37,11 +37,13 @@ module acl_top
   // ---------------------------------------------------------------------------
 
   logic core_rst_n;
+  logic control_rst_n;
 
   acl_reset_ctrl u_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .core_rst_n (core_rst_n)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .core_rst_n    (core_rst_n),
+    .control_rst_n (control_rst_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -118,7 +120,7 @@ module acl_top
 
   acl_cmd_unit u_cmd (
     .clk                  (clk),
-    .core_rst_n           (core_rst_n),
+    .core_rst_n           (control_rst_n),
     .scan_en              (scan_en),
     .cmd_req              (cmd_req),
     .staged_opcode        (staged_opcode),
@@ -175,7 +177,7 @@ module acl_top
 
   acl_free_table u_free_table (
     .clk          (clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (control_rst_n),
     .scan_en      (scan_en),
     .update       (free_update),
     .update_free  (free_update_free),
@@ -186,7 +188,7 @@ module acl_top
 
   acl_free_search u_search (
     .clk         (clk),
-    .core_rst_n  (core_rst_n),
+    .core_rst_n  (control_rst_n),
     .start       (search_start),
     .mode        (search_mode),
     .from        (search_from),
@@ -199,7 +201,7 @@ module acl_top
 
   acl_group_table u_group_table (
     .clk         (clk),
-    .core_rst_n  (core_rst_n),
+    .core_rst_n  (control_rst_n),
     .scan_en     (scan_en),
     .write       (group_write),
     .write_level (group_write_level),
@@ -221,7 +223,7 @@ module acl_top
 
   acl_move_planner u_planner (
     .clk          (clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (control_rst_n),
     .plan_start   (plan_start),
     .level        (rule_word[LEVEL_LSB +: LEVEL_WIDTH]),
     .plan_done    (plan_done),
@@ -253,7 +255,7 @@ module acl_top
 
   acl_sequencer u_sequencer (
     .clk          (clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (control_rst_n),
     .job_valid    (job_valid),
     .job_move     (job_move),
     .job_source   (job_source),

@@ -53,8 +53,9 @@ module acl_update_regs
   logic                  take;
 
   // key_ready is low in the update slot. The core reset is left out to keep
-  // its net off these paths. No operation is offered in reset, and a strobe
-  // decoded in the first reset cycle is cleared by the half reset.
+  // its net off these paths. The control logic enters reset one cycle after
+  // the key pipeline, so an operation can still be offered in the first
+  // reset cycle, and the half reset clears the strobes decoded from it.
   assign take = !key_ready & next_op_valid;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_decode
