@@ -55,16 +55,34 @@ sim-full:
 # ------------------------------------------------------------------------------
 
 function-bank:
-	signoff run signoff/acl_bank.toml --only lock,design,bench,mutants --out build/ci/bank_function -j $(THREADS)
+	signoff run signoff/acl_bank.toml --only lock,design,bench,mutants,coverage --out build/ci/bank_function -j $(THREADS)
 
 function-top:
-	signoff run signoff/acl_top.toml --only lock,design,bench,mutants --out build/ci/top_function -j $(THREADS)
+	signoff run signoff/acl_top.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function -j $(THREADS)
 
 early-bank:
 	signoff run signoff/acl_bank.toml --early build/acl_bank/results/3_place.odb --out build/ci/bank_early -j $(THREADS)
 
 early-top:
 	signoff run signoff/acl_top.toml --early build/acl_top/results/1_synth.v --out build/ci/top_early -j $(THREADS)
+
+# Full sign-off of both levels from the sources: the bank to GDS with its ECO
+# and views, the top to GDS, the sign-off command on each level, and the
+# project's own checks. It takes hours and runs outside CI. Every step runs,
+# and the target fails if any step failed.
+SIGNOFF_STEPS := acl_bank-final acl_bank-eco acl_bank-views acl_top-bumps acl_top-final \
+                 signoff-bank signoff-top scan-shift flat-timing check-targets ir-sum
+
+.PHONY: signoff signoff-bank signoff-top
+signoff:
+	CI_LOG_DIR=build/signoff/steps bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
+
+# The top's levels check reads the bank's run from build/signoff/acl_bank.
+signoff-bank:
+	signoff run signoff/acl_bank.toml -j $(THREADS) --record
+
+signoff-top:
+	signoff run signoff/acl_top.toml -j $(THREADS) --record
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -82,3 +100,5 @@ clean:
 
 -include flow/flow.mk
 -include flow/acl_top.mk
+-include flow/scan.mk
+-include flow/checks.mk

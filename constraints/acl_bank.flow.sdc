@@ -14,3 +14,11 @@ source constraints/acl_bank.common.sdc
 # distribution to every SE pin gets the ten clk cycles of one shift cycle.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold  9  -from [get_ports scan_en]
+
+# Routing took about 23 ps of hold from the macro address inputs at FF
+# between the flow's estimate and the extracted layout (run bank_final_1).
+# The flow repairs the macro inputs against 25 ps more hold uncertainty at
+# the SRAM clock pins only, so the many short hops between flops keep the
+# flow's own margin and take no extra buffers. A global margin of 30 ps
+# added about 9,400 buffers (run bank_grt_2).
+set_clock_uncertainty -hold 33.0 [get_pins *u_macro/clk]

@@ -550,11 +550,17 @@ reset, so both edges are synchronized, and the start and the end of each reset
 fall on a clock edge of its domain. No flop has an asynchronous reset, because
 no ASAP7 scan flop has one, and all resets in the design are synchronous.
 
-The core's logic at the spine centre runs on the synchronizer output. A
-register for each half of the spine resets the broadcast and update registers
-of that half, and a register for each bank drives the bank's ``rst_n``. A
-bank's reset thus lags the core's by two register stages, and a bank leaves
-reset one cycle before the first key can reach it.
+The lookup pipeline at the spine centre runs on the synchronizer output. The
+command unit, planner, sequencer and tables run on a register after it
+(``u_reset.control_rst_n``), so they enter and leave reset one cycle later.
+The register is placed among the control logic, which keeps the long wire
+from the synchronizer and the wide reset net in separate cycles. A register
+for each half of the spine resets the broadcast and update registers of that
+half, and a register for each bank drives the bank's ``rst_n``. A bank's
+reset thus lags the core's by two register stages, and a bank leaves reset
+one cycle before the first key can reach it. An operation that the control
+logic offers in the first cycle of the reset is decoded, and the half reset
+clears its strobes before they reach a bank.
 
 ``key_ready`` and ``res_valid`` are registers that the core reset clears at its
 first edge. In the first cycle in which the core is in reset they still hold
@@ -843,7 +849,7 @@ Static IR drop                     3% per rail at 1.25 times peak power, in the 
 10.1 Top level
 --------------
 
-The block is a strip of about 1,580 x 300 um between the parser to the north
+The block is a strip of 1,580 x 308 um between the parser to the north
 and the action stage to the south. The banks sit in two rows of four along a
 central spine about 34 um high, with channels of 10 um between the banks of a
 row, within the limit of 12 um. The north row holds ``u_bank0`` to ``u_bank3``
@@ -865,22 +871,22 @@ spine. The bank is hardened once and placed eight times.
                                 result pins (M7)
 
 With the banks centred, the bank columns start at about x = 15, 405, 795 and
-1,185 um, the south row spans y = 2 to 133 um, the spine 133 to 167 um and the
-north row 167 to 298 um. The top's cells are placed in the spine and the end
+1,185 um, the south row spans y = 2 to 137 um, the spine 137 to 171 um and the
+north row 171 to 306 um. The top's cells are placed in the spine and the end
 margins, with the register port logic and both crossings at the west end.
 
 10.2 Bank
 ---------
 
-In the bank's frame the spine edge is north, and the core is about
-380 x 131 um. The 16 chunk SRAMs form one row along the south edge as 8 facing
+In the bank's frame the spine edge is north, and the bank is 380 x 135 um
+(section 12.1). The 16 chunk SRAMs form one row along the south edge as 8 facing
 pairs, and pair k holds chunk SRAMs 2k and 2k+1 from west to east. The west
 macro of a pair is placed S and the east macro FS, so that the pins of both,
 which are all on one side on M4, face the 14 um pin channel between them, and
 their read-data ends face north toward the logic strip. The backs of
 neighbouring pairs abut.
 
-The logic strip, about 47 um high, runs along the north edge. The entry SRAM
+The logic strip, about 50 um high, runs along the north edge. The entry SRAM
 sits at its centre with its read-data end toward the spine edge, and the AND
 levels above the first, the encoder and the valid bits sit around it. The row
 capture flops and the first AND level are placed in the pin channels next to
@@ -954,7 +960,7 @@ removed to make room for routing.
 
 Bumps sit on a 50 um pitch over the whole block, in north-south columns that
 alternate between ``VDD`` and ``VSS``. Each rail thus has a bump every 50 um
-along a column and a column every 100 um. Over 1,580 x 300 um this gives about
+along a column and a column every 100 um. Over 1,580 x 308 um this gives about
 31 columns of 6 bumps, about 95 bumps for each rail. Each bump is a 20 um pad
 over its M9 strap, and the IR analysis feeds each rail at points spread over
 its pads. The grid note reports the drop against this bump map.
@@ -1009,10 +1015,19 @@ checked at the first synthesis (section 12.7).
 
 The macros cover 16 x 1,404.5 + 361.2 = 22,833 um2. At 53% the core needs
 (22,833 + 3,500) / 0.53 = 49,690 um2, which at 380 um wide is 131 um high, and
-leaves a logic strip of about 47 um. The bank is 2.9:1. The earlier outline of
-380 x 126 um would have reached about 55% (Caddo-ACL Design Review, R4). The
-outline is set again from the routed cell area at RTL freeze, keeping the width
-and changing only the height of the logic strip.
+leaves a logic strip of about 47 um. The earlier outline of 380 x 126 um would
+have reached about 55% (Caddo-ACL Design Review, R4).
+
+At RTL freeze the outline was set again from the routed cell area, keeping the
+width and changing only the height of the logic strip. The routed bank of run
+bank_final_1 holds 4,127 um2 of standard cells, taps included, against the
+3,500 um2 of the estimate, and reached 54.4% on 380 x 131 um. At 53% the core
+needs (22,833 + 4,127) / 0.53 = 50,868 um2. The core is 379.57 um wide, so it
+is 134.0 um high, which rounds up to 498 rows of 0.27 um (134.46 um). With one
+row below the core and a small margin above it, the bank is 380 x 135 um
+(2.8:1), and its logic strip is about 50 um high. The utilization of the
+routed bank on this outline is measured by the project's target check and
+stated in the README.
 
 The pin channels are 14 um wide. Each holds 256 capture flops, 256 hold flops,
 256 bit-replace multiplexers, 128 gates of the first AND level and the hold
@@ -1023,9 +1038,10 @@ the wiring of the 2 x 267 macro signal pins.
 --------------------
 
 Four banks of 380 um and three channels of 10 um take 1,550 um, and end
-margins of about 15 um give the strip length of about 1,580 um. Two banks of
-131 um and the spine of 34 um take 296 um, and edge margins of about 2 um give
-about 300 um. The strip is 5.3:1.
+margins of about 15 um give the strip length of 1,580 um. Two banks of 135 um
+and the spine of 34.02 um (126 rows) take 304.02 um. A south margin of 1.89 um
+(7 rows) and a north margin of 2.09 um give 308 um. The strip is 1,580 x 308
+um, or 5.1:1, and follows the bank outline of section 12.1.
 
 The spine's height is set by the wiring along it, not by its cells. Each bank
 takes 218 signals from the top and returns 71. Of the 218, the key and valid
@@ -1162,6 +1178,30 @@ Cell counts                 first synthesis, then the routed     estimates of 23
 Scan chain lengths          first synthesis                      four chains a bank balanced to within one flop, and chains 0
                                                                  to 7 through the banks
 ==========================  ===================================  ===============================================================
+
+12.8 RTL freeze
+---------------
+
+The RTL is frozen with the outline of section 12.1, after the first full pass
+of both levels to GDS. The changes that the runs of that pass called for are
+listed below, each with the report that gave its reason. Any later change to
+the RTL needs a reason of the same kind (a report, a review finding or a
+failing test) and is added to this table.
+
+=================================================  ==========================================================
+Change                                             Reason
+=================================================  ==========================================================
+Four-way merge register in each half, the two-way  run top_place_1, -328 ps on the eight-way merge into the
+pick after it, latency 10 cycles                   output register
+Column bus register in each half, per-bank update  run top_place_1, -222 ps from a far bank's ``col_out`` and
+fields decoded ahead of their registers            -59 ps into the update registers
+Per-half broadcast and reset registers kept as     run top_place_1, synthesis merged the copies of both
+modules of their own                               halves into one flop that drove all eight banks
+Control reset register ``control_rst_n`` after     run top_place_2, -180 ps from the synchronizer at the
+the core reset synchronizer                        spine centre into the command unit 300 um west
+Copy of the command slot for the free-slot update  run top_place_2, the decode registers of the far banks
+and the bank decode                                behind the command register at the west end
+=================================================  ==========================================================
 
 13. Verification
 ================

@@ -16,7 +16,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1) \
-  FLOW_VARIANT=base \
+  FLOW_VARIANT=$(or $(2),base) \
   NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
@@ -31,7 +31,7 @@ FLOW_LINKS = 1_synth.v:1_2_yosys.v 1_synth.odb 2_floorplan.odb 3_place.odb 4_cts
 
 flow_link = cd build/$(1)/results && for entry in $(FLOW_LINKS); do \
   target=$${entry%%:*}; source=$${entry\#\#*:}; \
-  if [ -e asap7/$(1)/base/$$source ]; then ln -sfn asap7/$(1)/base/$$source $$target; fi; \
+  if [ -e asap7/$(1)/$(or $(2),base)/$$source ]; then ln -sfn asap7/$(1)/$(or $(2),base)/$$source $$target; fi; \
   done
 
 # ----------------------------------------------------------------------------
@@ -57,6 +57,32 @@ $(1)-clean:
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# ECO on the routed bank
+# ----------------------------------------------------------------------------
+
+# Repairs slew and hold on the extracted layout of a copy of the routed bank
+# in the variant eco (flow/acl_bank/eco.tcl), then fills, reports and
+# streams it as ORFS does, and links the results of the variant.
+# The routed database carries the flow's constraints, which already give
+# the SRAM clock pins 25 ps more hold uncertainty than sign-off.
+ECO_HOLD_MARGIN ?= 0
+ECO_SLEW_MARGIN ?= 20
+eco_results      = build/acl_bank/results/asap7/acl_bank/eco
+
+.PHONY: acl_bank-eco
+acl_bank-eco:
+	test -s $(call flow_results,acl_bank)/5_route.odb
+	rm -rf $(eco_results) build/acl_bank/logs/asap7/acl_bank/eco build/acl_bank/reports/asap7/acl_bank/eco
+	mkdir -p $(eco_results)
+	cp $(call flow_results,acl_bank)/5_route.odb $(call flow_results,acl_bank)/5_route.sdc \
+	  $(call flow_results,acl_bank)/route.guide $(eco_results)/
+	$(call flow_make,acl_bank,eco) RUN_SCRIPT=$(CURDIR)/flow/acl_bank/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) run
+	grep -q "^ECO: done" build/acl_bank/logs/asap7/acl_bank/eco/5_4_eco.log
+	$(call flow_make,acl_bank,eco) do-finish do-gds
+	$(call flow_link,acl_bank,eco)
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -7,11 +7,12 @@ set -uo pipefail
 passed=0
 failed=0
 failures=()
-mkdir -p build/ci
+log_dir="${CI_LOG_DIR:-build/ci}"
+mkdir -p "$log_dir"
 
 for step in "$@"; do
     start=$(date +%s)
-    log="build/ci/${step}.log"
+    log="${log_dir}/${step}.log"
     if make -s "$step" >"$log" 2>&1; then
         status=pass
         passed=$((passed + 1))

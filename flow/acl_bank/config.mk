@@ -45,8 +45,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA               = 0 0 380 131
-export CORE_AREA              = 0.216 0.27 379.784 130.95
+export DIE_AREA               = 0 0 380 135
+export CORE_AREA              = 0.216 0.27 379.784 134.73
 export IO_CONSTRAINTS         = $(BANK_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL    = $(BANK_FLOW)/macros.tcl
 export MACRO_PLACE_HALO       = 2 2
@@ -81,8 +81,13 @@ export CTS_CLUSTER_SIZE       = 24
 export CTS_CLUSTER_DIAMETER   = 30
 
 export BANK_SDC_FILE          = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+
+export HOLD_SLACK_MARGIN      = 10
+
+# Placement buffers on long nets met the 320 ps slew limit on estimated
+# wires and missed it by up to 100 ps once extracted (run bank_signoff_1).
+export SLEW_MARGIN            = 20
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -91,3 +96,4 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M6
 export PRE_GLOBAL_ROUTE_TCL   = $(BANK_FLOW)/route_layers.tcl
+

@@ -202,7 +202,9 @@ report_worst_slack -min
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_timing_helper
+# Every macro input needs 50 ps of hold, which with the shift hops takes
+# more buffers than the resizer's default cap of a fifth of the instances.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

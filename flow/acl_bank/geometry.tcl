@@ -13,11 +13,11 @@
 # the west and east edges, so the rails and their vias lie inside the die
 # and only the M6 straps become supply pins.
 set ::bank(width)            380.0
-set ::bank(height)           131.0
+set ::bank(height)           135.0
 set ::bank(core_left)        0.216
 set ::bank(core_bottom)      0.27
 set ::bank(core_right)       379.784
-set ::bank(core_top)         130.95
+set ::bank(core_top)         134.73
 
 # ----------------------------------------------------------------------------
 # Chunk macros
@@ -50,7 +50,7 @@ set ::bank(entry_width)      16.72
 set ::bank(entry_height)     21.6
 set ::bank(entry_orient)     MX
 set ::bank(entry_x)          [expr {($::bank(width) - $::bank(entry_width)) / 2}]
-set ::bank(entry_y)          96.84
+set ::bank(entry_y)          98.856
 
 # ----------------------------------------------------------------------------
 # Keep-outs
@@ -86,6 +86,13 @@ set ::bank(m5_width)         0.12
 set ::bank(m5_spacing)       0.072
 set ::bank(m5_pitch)         [expr {$::bank(pair_pitch) / 8}]
 set ::bank(m5_offset)        4.108
+
+# The pin channels hold the capture flops, their clock buffers and the hold
+# buffers of the macro inputs, and drew the bank's worst drop (1.2% on VSS
+# in run bank_signoff_1, mostly in the M2 to M5 via stacks). Two more M5
+# pairs in each channel, at the pair pitch, halve the current of each stack
+# there and the rail length to it.
+set ::bank(m5_channel_offsets) {19.384 24.864}
 set ::bank(m6_width)         0.288
 set ::bank(m6_spacing)       0.096
 set ::bank(m6_pitch)         10.8

@@ -15,4 +15,10 @@ pdn_lower_grid core \
   [dict create width $::bank(m6_width) spacing $::bank(m6_spacing) \
                pitch $::bank(m6_pitch) offset $::bank(m6_offset)]
 
+# Extra pairs in the pin channels
+foreach offset $::bank(m5_channel_offsets) {
+  add_pdn_stripe -grid core -layer M5 -width $::bank(m5_width) -spacing $::bank(m5_spacing) \
+    -pitch $::bank(pair_pitch) -offset $offset
+}
+
 pdn_sram_grid [list $::bank(chunk_master) $::bank(entry_master)] $::bank(macro_halo)

@@ -9,19 +9,30 @@ source [file join [file dirname [info script]] geometry.tcl]
 # ----------------------------------------------------------------------------
 
 # A track is free when it clears every M5 strap pair by the pin half-width
-# and the M5 spacing, with some margin.
-set ::pin_tracks {}
-set strap_start [expr {$::bank(core_left) + $::bank(m5_offset) - $::bank(m5_width) / 2}]
+# and the M5 spacing, with some margin. The pairs repeat at the M5 pitch,
+# and the extra pairs of the pin channels at the macro pair pitch.
 set strap_span  [expr {2 * $::bank(m5_width) + $::bank(m5_spacing)}]
 set clearance   0.1
+set strap_rows  [list [list $::bank(m5_offset) $::bank(m5_pitch)]]
+foreach offset $::bank(m5_channel_offsets) {
+  lappend strap_rows [list $offset $::bank(pair_pitch)]
+}
+set ::pin_tracks {}
 for {set x [expr {$::bank(track_offset) + 20 * $::bank(track_pitch)}]} \
     {$x < $::bank(width) - 1.0} {set x [expr {$x + $::bank(track_pitch)}]} {
-  set into_pitch [expr {fmod($x - $strap_start, $::bank(m5_pitch))}]
-  if {$into_pitch < 0} {
-    set into_pitch [expr {$into_pitch + $::bank(m5_pitch)}]
+  set free 1
+  foreach row $strap_rows {
+    lassign $row offset pitch
+    set strap_start [expr {$::bank(core_left) + $offset - $::bank(m5_width) / 2}]
+    set into_pitch [expr {fmod($x - $strap_start, $pitch)}]
+    if {$into_pitch < 0} {
+      set into_pitch [expr {$into_pitch + $pitch}]
+    }
+    if {$into_pitch <= $strap_span + $clearance || $into_pitch >= $pitch - $clearance} {
+      set free 0
+    }
   }
-  if {$into_pitch > $strap_span + $clearance
-      && $into_pitch < $::bank(m5_pitch) - $clearance} {
+  if {$free} {
     lappend ::pin_tracks [format %.3f $x]
   }
 }

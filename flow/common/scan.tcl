@@ -197,9 +197,14 @@ proc scan_stitch_chains {flops in_ports out_ports column_width {by_clock 0}} {
 # Drives an output port from the chain's last QN in place of its tie cell,
 # through the port buffer when placement has added one, and removes the tie
 # cell once nothing else reads it.
+#
+# Placement buffers only the ports that logic drives, so a port tied low
+# until stitching gets no buffer. One is added here, at the port, because
+# a flop must not drive a port straight.
 proc scan_drive_port {bterm net} {
+  set block [ord::get_db_block]
   set old [$bterm getNet]
-  set sink $bterm
+  set sink ""
   if {$old ne "NULL"} {
     foreach iterm [$old getITerms] {
       set inst [$iterm getInst]
@@ -209,6 +214,30 @@ proc scan_drive_port {bterm net} {
         set old [$sink getNet]
       }
     }
+  }
+  if {$sink eq ""} {
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+    if {$buffer eq "NULL"} {
+      error "could not create the port buffer of [$bterm getName]"
+    }
+    set port_net [odb::dbNet_create $block "${name}_port"]
+    if {$old ne "NULL"} {
+      $bterm disconnect
+    }
+    $bterm connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    set pins [$bterm getBPins]
+    if {[llength $pins] && [[lindex $pins 0] getBBox] ne "NULL"} {
+      set box [[lindex $pins 0] getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    set sink [$buffer findITerm A]
   }
   $sink disconnect
   $sink connect $net
