@@ -99,9 +99,12 @@ set_output_delay {*}$port_launch -min 0.0    $port_scan_out
 
 # Each reset enters a two-flop synchronizer in its own domain, and both of
 # its edges are asynchronous. The wire to the first stage is bounded and its
-# hold is not checked. The zero input delay only gives the path a clock.
-set_input_delay {*}$core_launch 0.0 [get_ports rst_n]
-set_input_delay {*}$port_launch 0.0 [get_ports reg_rst_n]
+# hold is not checked. The zero input delay only gives the path a clock. It
+# has no reference pin, because the bound ignores clock latency, and a
+# reference pin would count the whole tree's insertion (860 ps at SS on the
+# built top tree) against the 1 ns.
+set_input_delay -clock clk     0.0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]
 set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

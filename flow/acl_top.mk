@@ -14,6 +14,14 @@ $(eval $(call flow_level_rules,acl_top))
 # BUFx16f or BUFx24 draws its whole current from one spot of the rails.
 $(addprefix acl_top-,$(FLOW_STAGES)): FLOW_DONT_USE += BUFx16f_ASAP7* BUFx24_ASAP7*
 
+# ORFS keys each stage on the database of the stage before, not on the bank
+# views. Once new views are in build/acl_bank/views, this removes the clock
+# tree, routing and final stages, and acl_top-final runs them again on the
+# placed top.
+.PHONY: acl_top-clean-cts
+acl_top-clean-cts:
+	$(call flow_make,acl_top) clean_cts clean_route clean_finish
+
 # ----------------------------------------------------------------------------
 # Bump map
 # ----------------------------------------------------------------------------

@@ -55,8 +55,8 @@ export SYNTH_KEEP_MODULES     = acl_half_broadcast$$acl_top.u_broadcast_west \
 # ----------------------------------------------------------------------------
 
 # Two rows of four banks on a 34 um spine, with 10 um channels.
-export DIE_AREA               = 0 0 1580 300
-export CORE_AREA              = 0 0.27 1580 299.70
+export DIE_AREA               = 0 0 1580 308
+export CORE_AREA              = 0 0.27 1580 307.53
 export IO_CONSTRAINTS         = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL    = $(TOP_FLOW)/macros.tcl
 export MACRO_PLACE_HALO       = 2 2
@@ -80,12 +80,43 @@ export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/../common/supply_connect.tcl
 export DETAIL_PLACEMENT_ARGS  = -max_displacement {100 100}
 
 # ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# The tree step only builds the register tree, with the clock wires
+# estimated on M5 and the bank clock pins taken off. Its closing hook hangs
+# each bank on the tap that balances its flops against the top's, reads the
+# constraints again with the tree in place, so port budgets follow the real
+# clock arrival, and then repairs timing.
+export PRE_CTS_TCL            = $(TOP_FLOW)/cts_plan.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
+export BANK_INSERTION         = $(BANK_VIEWS)/acl_bank.insertion.txt
+
+export TOP_SDC_FILE           = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 # Signals stay on M1 to M7, and M8 and M9 carry only power.
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
+
+# The long wires along the spine landed on M2 and M4, at two to four times
+# the resistance of M6, and the tree's setup miss of 47 ps grew to 243 ps
+# at global route. Layer assignment by resistance for the critical nets
+# read 42 ps on the same database.
+export ENABLE_RESISTANCE_AWARE = 1
+
+# The scan inputs get their port buffers ahead of global routing. Every
+# repair of slew keeps 20% under the limit, to leave room for the timing
+# repair that rebuffers after it at global route. Two nets that this repair
+# stretched still end over the limit (run top_grt_1).
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/port_buffers.tcl
+export SLEW_MARGIN            = 20
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -12,9 +12,9 @@
 # The rows start one row above the south edge, so the lowest rail and its
 # vias lie inside the die.
 set ::top(width)             1580.0
-set ::top(height)            300.0
+set ::top(height)            308.0
 set ::top(core_bottom)       0.27
-set ::top(core_top)          299.70
+set ::top(core_top)          307.53
 set ::top(row_height)        0.27
 
 # ----------------------------------------------------------------------------

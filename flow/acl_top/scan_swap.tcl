@@ -9,3 +9,9 @@ puts "Swapped $swapped flops to scan flops"
 if {$swapped == 0} {
   error "no flop was swapped to a scan flop"
 }
+
+# ----------------------------------------------------------------------------
+# Constraints on the swapped flops
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] constraints_reload.tcl]
