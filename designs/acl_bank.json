@@ -41,6 +41,7 @@
       "+test=copy",
       "+test=cases",
       "+test=reset",
+      "+test=reset_busy",
       "+test=edges",
       "+test=sweep",
       "+test=random +seed=1",

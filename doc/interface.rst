@@ -468,4 +468,6 @@ miss.
 ``rst_n`` is synchronous and must be low for at least 8 cycles. It clears the
 valid bits, drops lookups in flight, and sets ``hit_*``, ``col_out`` and
 ``up_rdata`` to 0. While it is low, every operation and lookup is ignored. The
-memories are not cleared.
+memories are not cleared, and the row hold register keeps its contents. A row
+read whose update slot is the last cycle before ``rst_n`` falls is dropped, so
+the row hold register then still holds the row read before it.
