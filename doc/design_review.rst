@@ -88,12 +88,14 @@ reason why there is none. The top testbench runs are those of
        um came to about 55%.
      - medium
      - Sized from about 3,500 um2 of routed cells, with a bank core of about
-       380 x 131 um and a strip of about 1,580 x 300 um. The outline is set
-       again from the routed cell area at RTL freeze (Caddo-ACL Specification,
-       section 12.1).
+       380 x 131 um. At RTL freeze the routed cell area of run bank_final_1
+       (4,127 um2) set the outline to 380 x 135 um and the strip to 1,580 x
+       308 um (Caddo-ACL Specification, sections 12.1 and 12.2).
      - ``scripts/check_floorplan.tcl`` on the placed bank (53.1%, run
-       bank_place_1) and on the routed bank (54.4%, run bank_final_1), and the
-       size check of ``signoff`` on the synthesized netlist
+       bank_place_1), the routed bank on the old outline (54.4%, run
+       bank_final_1) and on the frozen outline (53.2% at sign-off, run
+       bank_signoff_2), ``scripts/check_targets.tcl``, and the size check of
+       ``signoff``
    * - R5
      - The 140 north-edge pins over one 10 um channel. The channel holds 156
        M7 tracks, a strap pair takes about 20, and the 136 left cannot take 140

@@ -922,14 +922,19 @@ the north row, which uses no M7 for signals.
 10.4 Clock distribution
 -----------------------
 
-``clk`` enters at the north centre and drops to the spine centre. A trunk runs
-along the spine from the centre to the middle of each half, 390 um, and splits
-there to the two bank columns of that half, 195 um either way, so each column's
-tap is 585 um of trunk from the root. Each tap feeds the clock pins of its
-north and south banks, which face each other at the middle of their spine
-edges. The top's ``clk`` flops are served by the trunk nearest to them.
-``reg_clk`` enters at the west edge and serves only the ``reg_clk`` flops at
-the west end of the spine.
+``clk`` enters at the north centre and drops to the spine centre. The clock
+tree builder makes one tree for the top's registers and clock gates, with the
+clock wires estimated on M5, while the eight bank clock pins are held off it.
+Each bank's flops see ``clk`` at its pin plus the bank's own insertion delay
+(about 320 ps at SS, from the bank's views), so each bank pin is then hung on
+the tap of the built tree whose arrival, with a buffered wire to the pin,
+brings the bank's flops level with the top's registers. The far bank columns
+are about 700 um of wire from the root, so they take ``clk`` ahead of a short
+delay chain at the root of the top's tree, and the near ones hang on the tree
+itself. The bank pins sit at the middle of their spine edges, where the north
+and south banks of a column face each other. ``reg_clk`` enters at the west
+edge and has a tree of its own for the ``reg_clk`` flops at the west end of the
+spine.
 
 11. Power grid
 ==============
@@ -952,7 +957,11 @@ top    M8                 horizontal  straps over the whole die
 top    M9                 vertical    one strap under each bump column
 =====  =================  ==========  =============================================================
 
-Strap widths and pitches are set by the rule of section 12.6. No strap is
+Strap widths and pitches are set by the rule of section 12.6, and the
+Caddo-ACL Grid Note lists them with the drop of each rail. The pin channels
+of the bank carry two more M5 pairs than the pitch over the macros gives,
+because their capture flops, clock buffers and hold buffers drew the bank's
+worst drop through the M2 to M5 via stacks (run bank_signoff_1). No strap is
 removed to make room for routing.
 
 11.2 Bumps
@@ -960,8 +969,8 @@ removed to make room for routing.
 
 Bumps sit on a 50 um pitch over the whole block, in north-south columns that
 alternate between ``VDD`` and ``VSS``. Each rail thus has a bump every 50 um
-along a column and a column every 100 um. Over 1,580 x 308 um this gives about
-31 columns of 6 bumps, about 95 bumps for each rail. Each bump is a 20 um pad
+along a column and a column every 100 um. Over 1,580 x 308 um this gives
+32 columns of 6 bumps, 96 for each rail. Each bump is a 20 um pad
 over its M9 strap, and the IR analysis feeds each rail at points spread over
 its pads. The grid note reports the drop against this bump map.
 

@@ -76,8 +76,7 @@ acl_bank-eco:
 	test -s $(call flow_results,acl_bank)/5_route.odb
 	rm -rf $(eco_results) build/acl_bank/logs/asap7/acl_bank/eco build/acl_bank/reports/asap7/acl_bank/eco
 	mkdir -p $(eco_results)
-	cp $(call flow_results,acl_bank)/5_route.odb $(call flow_results,acl_bank)/5_route.sdc \
-	  $(call flow_results,acl_bank)/route.guide $(eco_results)/
+	cp $(call flow_results,acl_bank)/5_route.odb $(call flow_results,acl_bank)/5_route.sdc $(eco_results)/
 	$(call flow_make,acl_bank,eco) RUN_SCRIPT=$(CURDIR)/flow/acl_bank/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) run
 	grep -q "^ECO: done" build/acl_bank/logs/asap7/acl_bank/eco/5_4_eco.log
@@ -156,3 +155,24 @@ acl_bank-views:
 	mv -f $(VIEW_DIR)/new/write_*.log $(VIEW_DIR)/new/source.txt $(VIEW_DIR)/new/acl_bank.insertion.txt $(VIEW_DIR)/
 	mv -f $(VIEW_DIR)/new/acl_bank.lef $(VIEW_DIR)/new/acl_bank_*.lib $(VIEW_DIR)/
 	rm -f $(VIEW_DIR)/new/*.clock && rmdir $(VIEW_DIR)/new
+
+# ----------------------------------------------------------------------------
+# Pictures for the records
+# ----------------------------------------------------------------------------
+
+# The routing and drop pictures that the flow's final report draws, scaled
+# to 1,000 pixels wide with ImageMagick into runs/.
+PICTURE_BANK_VARIANT ?= base
+PICTURE_TOP_VARIANT  ?= base
+
+.PHONY: pictures
+pictures:
+	for level in acl_bank:$(PICTURE_BANK_VARIANT) acl_top:$(PICTURE_TOP_VARIANT); do \
+	  name=$${level%%:*}; variant=$${level##*:}; \
+	  reports=build/$$name/reports/asap7/$$name/$$variant; \
+	  for view in routing:routed ir_drop:ir; do \
+	    source=$$reports/final_$${view%%:*}.webp.png; \
+	    test -s $$source || { echo "pictures: $$source is missing"; exit 1; }; \
+	    convert $$source -resize 1000x runs/$${name}_$${view##*:}.png || exit 1; \
+	  done; \
+	done

@@ -9,7 +9,10 @@ Caddo-ACL runs
 Each run that decided something has a record beside this table. Slack is at SS
 for setup and at FF for hold, with the derates and uncertainty of the
 constraints; a run before the clock tree has ideal clocks. Area is the
-standard-cell area, taps included, without macros.
+standard-cell area, taps included, without macros. From run bank_final_2 on,
+the flow's constraints give the SRAM clock pins 25 ps more hold uncertainty
+than sign-off, and the flow's hold figures include it. (p) marks a figure
+read at placement, where the run stopped before its stage was read.
 
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========
 Run             Level      Stage reached   WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC count   Area (um2)
@@ -23,4 +26,12 @@ bank_route_1    acl_bank   detailed route  not read   not read    not read   0  
 bank_final_1    acl_bank   GDS             -13.3      -32.7       -13.6      0         0           4,127
 bank_signoff_1  acl_bank   sign-off        +6.7       0           -11.3      0         0           3,927
 top_place_2     acl_top    detailed place  -180       -2,900      not read   not read  not run     not read
+top_place_3     acl_top    detailed place  -55.9      -593        +1.0       not run   not run     3,812
+top_cts_1       acl_top    clock tree      -46.6      -51         +14.8      not run   not run     4,471
+top_grt_1       acl_top    global route    +0.5       0           +14.7      0         not run     4,615
+top_route_1     acl_top    GDS             -25.1      -664        +13.5      0         0           not read
+bank_grt_2      acl_bank   global route    +42.8 (p)  0           not read   0         not run     4,806
+bank_final_2    acl_bank   GDS             +24.1      0           -43.8      0         0           4,538
+bank_signoff_2  acl_bank   sign-off        -12.1      -111        -15.6      0         0           4,335
+bank_eco_1      acl_bank   ECO, stopped    not read   not read    not read   not read  not read    not read
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========

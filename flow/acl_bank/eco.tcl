@@ -34,59 +34,41 @@ report_tns -max
 report_check_types -max_slew -violators
 
 # ----------------------------------------------------------------------------
-# Cell locations and masters before the edits
-# ----------------------------------------------------------------------------
-
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# The global routes of the flow are read back, so that the router starts
-# from every net's guides and reroutes only the nets that the edits touch.
-# Repair times on the extracted parasitics and never calls the router
-# before the new cells are legal.
 remove_fillers
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-read_guides [file join $::env(RESULTS_DIR) route.guide]
-global_route -start_incremental
-
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose
+global_connect
 
-# Every signal net of a new, moved or resized cell loses its wires, so that
-# both routers take it as new.
-set dirty [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+# ----------------------------------------------------------------------------
+# Routing again
+# ----------------------------------------------------------------------------
+
+# A detailed route over the old wires, with only the touched nets cleared,
+# reached about 600,000 violations in its first pass, with and without the
+# flow's guides read back (run bank_eco_1). Every signal wire is removed
+# instead, and the bank is routed again from a new global route with the
+# flow's layer settings.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set dirty [$net getName] $net
-    }
-  }
-}
-dict for {name net} $dirty {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr cleared
   }
 }
-puts "ECO: [dict size $dirty] nets to route again"
+puts "ECO: wires of $cleared nets removed"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-global_connect
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -congestion_iterations 30 -verbose
 
 # ----------------------------------------------------------------------------
 # Detailed routing and fill
