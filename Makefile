@@ -66,16 +66,16 @@ early-bank:
 early-top:
 	signoff run signoff/acl_top.toml --early build/acl_top/results/1_synth.v --out build/ci/top_early -j $(THREADS)
 
-# Full sign-off of both levels from the sources: the bank to GDS with its ECO
-# and views, the top to GDS, the sign-off command on each level, and the
+# Full sign-off of both levels from the sources: the bank to GDS with its
+# views, the top to GDS, the sign-off command on each level, and the
 # project's own checks. It takes hours and runs outside CI. Every step runs,
 # and the target fails if any step failed.
-SIGNOFF_STEPS := acl_bank-final acl_bank-eco acl_bank-views acl_top-bumps acl_top-final \
+SIGNOFF_STEPS := acl_bank-final acl_bank-views acl_top-bumps acl_top-final \
                  signoff-bank signoff-top scan-shift flat-timing check-targets ir-sum
 
 .PHONY: signoff signoff-bank signoff-top
 signoff:
-	CI_LOG_DIR=build/signoff/steps bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
+	CI_LOG_DIR=build/signoff/steps VIEW_SOURCE=6_final bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
 # The top's levels check reads the bank's run from build/signoff/acl_bank.
 signoff-bank:

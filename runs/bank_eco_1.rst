@@ -32,8 +32,28 @@ assignment took every net of the bank (144,589 vertical wires in the second
 round), so the router rerouted the whole bank over the old wires of the
 nets that kept theirs, and every new wire met an old one.
 
-The ECO stage now removes every signal wire after the repair and routes the
-bank again from a new global route, which costs a full detailed route (56
-minutes for run bank_final_2 on a loaded machine) but starts from a clean
-database. That form was started on the database of run bank_final_2; see
-the table of runs for its result.
+The ECO stage was then changed to remove every signal wire after the repair
+and route the bank again from a new global route, and run on the database
+of run bank_final_2 (4 threads, at low priority beside the top's routing).
+It added 97 slew buffers and 99 hold buffers, removed the wires of 32,888
+nets and routed them again with no violation after seven passes, in about
+110 minutes. The new routes undid the repair::
+
+    ECO: before repair
+    worst slack max 24.11
+    worst slack min -40.61
+    ECO: after repair
+    worst slack max -32.54
+    worst slack min -23.19
+    tns max -104.42
+    g_chunk[0].u_rows.capture_row[24]$_DFF_P_/D  320.00  645.82 -325.82 (VIOLATED)
+
+The hold figures include the flow's 25 ps of extra uncertainty at the SRAM
+clock pins, so hold improved by about 17 ps. Setup fell by 57 ps, and the
+long row-bit nets of the capture registers placed away from their macros
+(chunks 0, 1, 14 and 15) reached 646 ps of slew, because the repair was
+sized on the old routes and the new global route laid those nets out
+differently. The result was discarded, and the bank of run bank_final_2
+stands. A working ECO needs either the router to keep the untouched wires,
+or a second repair on the new routes, and ``make signoff`` leaves the ECO
+stage out until then.

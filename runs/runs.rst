@@ -33,5 +33,5 @@ top_route_1     acl_top    GDS             -25.1      -664        +13.5      0  
 bank_grt_2      acl_bank   global route    +42.8 (p)  0           not read   0         not run     4,806
 bank_final_2    acl_bank   GDS             +24.1      0           -43.8      0         0           4,538
 bank_signoff_2  acl_bank   sign-off        -12.1      -111        -15.6      0         0           4,335
-bank_eco_1      acl_bank   ECO, stopped    not read   not read    not read   not read  not read    not read
+bank_eco_1      acl_bank   ECO, dropped    -32.5      -104        -23.2      0         0           not read
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========

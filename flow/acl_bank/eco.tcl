@@ -18,20 +18,24 @@ set slew_margin $::env(ECO_SLEW_MARGIN)
 # Extracted parasitics at both corners
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(RESULTS_DIR) eco_before.spef]
-write_spef $spef
-file delete $::env(DESIGN_NAME).totCap
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+# Extracts the layout, reads the parasitics at both corners and reports.
+proc eco_extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) eco_$name.spef]
+  write_spef $spef
+  file delete $::env(DESIGN_NAME).totCap
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  puts "ECO: $name repair"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_check_types -max_slew -violators
 }
 
-puts "ECO: before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_check_types -max_slew -violators
+define_process_corner -ext_model_index 0 X
+eco_extract before
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -90,18 +94,7 @@ check_placement -verbose
 # Result
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(RESULTS_DIR) eco_after.spef]
-write_spef $spef
-file delete $::env(DESIGN_NAME).totCap
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-puts "ECO: after repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_check_types -max_slew -violators
+eco_extract after
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
