@@ -20,6 +20,7 @@ export ASAP7_USE_VT           = LVT SLVT
 # Liberty view a corner.
 BANK_VIEWS                   ?= $(TOP_ROOT)/build/acl_bank/views
 export ADDITIONAL_LEFS        = $(BANK_VIEWS)/acl_bank.lef
+export ADDITIONAL_GDS         = $(TOP_ROOT)/build/acl_bank/results/6_final.gds
 export ADDITIONAL_LIBS        = $(BANK_VIEWS)/acl_bank_slow.lib
 
 # The port driver of the constraints is an RVT buffer, so its library is read

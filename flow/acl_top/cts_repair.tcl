@@ -290,7 +290,7 @@ if {$needed > $::balance_limit} {
     set previous $root_net
     for {set i 0} {$i < $more} {incr i} {
       set buffer [odb::dbInst_create $block $::root_buffer "clk_root_delay_$count"]
-      set net [odb::dbNet_create $block "clk_root_delay_$count"]
+      set net [odb::dbNet_create $block "clk_root_delay_net_$count"]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $previous
       [$buffer findITerm Y] connect $net
