@@ -126,7 +126,10 @@ reason why there is none. The top testbench runs are those of
        Specification, section 9.1).
      - ``scripts/check_flow.tcl`` on each placed level, under the SDC that the
        flow repairs with, and shift-mode hold at SS and FF in the slack check
-       of ``signoff`` on the routed bank and top (open until routing)
+       of ``signoff`` on the routed bank (run bank_signoff_2: SS passes, FF
+       misses by 15.6 ps on the same macro address inputs as in ``func``) and
+       top (run top_signoff_1: SS misses by 13.4 ps on scan hops, FF by 9.9
+       ps on the key input, as in ``func``)
    * - R8
      - Each bank counts at the top with the power of its own testbench run. If
        that run idles or makes no read-modify-write, the IR figures of both
@@ -148,8 +151,8 @@ reason why there is none. The top testbench runs are those of
        that the flow repairs with, to a clock at every register and no
        unconstrained endpoint (Caddo-ACL Specification, section 9.1).
      - ``scripts/check_flow.tcl`` on each placed level, and shift-mode hold at
-       SS and FF in the slack check of ``signoff`` after routing (open until
-       routing)
+       SS and FF in the slack check of ``signoff`` after routing (runs
+       bank_signoff_2 and top_signoff_1, figures under R7)
    * - R10
      - A ``COMMAND`` write arrives while a move chain runs. Taking it would
        overwrite the running command's words, and holding it would keep

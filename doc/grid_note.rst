@@ -1,0 +1,77 @@
+.. ============================================================================
+.. grid_note.rst    Power grid of both levels and the drop of each rail
+.. ============================================================================
+
+=======================
+Caddo-ACL Grid Note
+=======================
+
+1. Grid
+=======
+
+``VDD`` and ``VSS`` enter the block from bumps on a 50 um pitch over the whole
+strip and reach the cells and SRAMs of each bank through the top's M9, M8 and
+M7 straps and the bank's M6 supply pins. The layers, widths and pitches of
+both levels are listed below. A pitch is that of one rail. Widths and pitches
+are in um.
+
+=====  ======  ==========  ======  =============  =====================================================
+Level  Layer   Direction   Width   Pitch          Use
+=====  ======  ==========  ======  =============  =====================================================
+bank   M1, M2  horizontal  0.018   0.54           rails on every row boundary, the two rails alternating
+bank   M5      vertical    0.12    5.93           pairs over the whole bank, meeting the macros' M4 pins
+bank   M5      vertical    0.12    47.44          two more pairs in each 14 um pin channel
+bank   M6      horizontal  0.288   10.8           pairs over the whole bank, the bank's supply pins
+top    M1, M2  horizontal  0.018   0.54           rails, as in the bank
+top    M5      vertical    0.12    3.6            pairs in the spine, channels and end margins
+top    M6      horizontal  0.288   5.4            pairs in the spine, channels and end margins
+top    M7      vertical    0.544   5.4            over the whole die, meeting the banks' M6 pins
+top    M8      horizontal  1.6     10.8           over the whole die
+top    M9      vertical    1.6     100            one strap under each bump column
+=====  ======  ==========  ======  =============  =====================================================
+
+No strap is removed for routing. Signals use M1 to M6 in the bank and M1 to
+M7 at the top, and M8 and M9 carry power only.
+
+2. Bumps
+========
+
+The bumps are 20 um pads on a 50 um pitch, in north-south columns that
+alternate between the rails, ``VDD`` on the first column at x = 15 um. The
+1,580 x 308 um strip holds 32 columns of 6 bumps, 96 for each rail. The
+drop analysis of the top feeds each rail at five points spread over each of
+its pads on the M9 strap under it. The points are generated from the top's
+geometry by ``scripts/gen_bumps.py`` (``make acl_top-bumps``) into
+``signoff/acl_top.bumps.toml``.
+
+3. Drop of each rail
+====================
+
+The limit of 3% at 1.25 times peak power is shared out as 0.8% inside the
+bank and 1.6% at the top, at peak power (Caddo-ACL Specification, section
+12.6). The sign-off command reports each level's static drop at the power of
+its workload run, and ``make ir-sum`` scales both to 1.25 times that power
+and adds them. The figures below are estimates, because the SRAMs' power is
+the specification's figure added to their typical view.
+
+======  ==================  ===================  ==================  ==================  ==========
+Rail    Bank, at 98.7 mW    Top, at 804 mW    Sum at peak         Sum at 1.25 peak    Margin
+======  ==================  ===================  ==================  ==================  ==========
+VDD     0.91%               9.94%              10.85%             13.56%          -10.6
+VSS     0.92%               11.43%              12.35%             15.44%          -12.4
+======  ==================  ===================  ==================  ==================  ==========
+
+The margin is in points of the supply against 3%. The bank figures are from
+run bank_signoff_2 and the top figures from run top_signoff_1, whose power is
+that of eight banks at 98.7 mW each, from their own workload runs, and about
+15 mW of the top's cells. Neither level meets its share. The top's worst
+drop lies at the centres of ``u_bank6`` (``VDD``) and ``u_bank4`` (``VSS``),
+where the analysis feeds each bank's current, while the bank's abstract
+writes each M6 supply strap as one pin shape. How the current of a bank
+enters the top's grid in that analysis is still to be examined, so the top
+figure is not yet a measure of the grid. The bank misses its share of 0.8%. Two extra M5 pairs in each pin
+channel moved its worst drop out of the channels (from 1.12% and 1.22% in
+run bank_signoff_1) to the north edge of the logic strip, which lies 9.4 um
+beyond the last M6 pair since the outline grew to 135 um. An M6 offset that
+puts a pair within about 3 um of both edges is the next change to the bank
+grid.

@@ -9,94 +9,150 @@ runs the move engine that inserts and deletes rules in priority order while
 lookups go on. One cycle in eight is the update slot, so the block sustains
 seven lookups in eight cycles with a latency of ten cycles.
 
-![Placed top level](runs/acl_top_placed.png)
+![Routed top level](runs/acl_top_routed.png)
 
-The placed top (run `top_place_1`): two rows of four banks (blue) along the
-spine, the top's cells in the spine and the central channel, and the M9
-supply straps. The placed and routed banks are in
-[runs/acl_bank_placed.png](runs/acl_bank_placed.png) and
-[runs/acl_bank_routed.png](runs/acl_bank_routed.png).
+The routed top (run `top_final_1`, 1,580 x 308 um): two rows of four
+hardened banks along the spine, the top's cells and wiring in the spine,
+the key pins over the north row at the centre and the result pins on the
+south edge. The routed bank (run `bank_final_2`, 380 x 135 um) is in
+[runs/acl_bank_routed.png](runs/acl_bank_routed.png), with its sixteen
+chunk SRAMs in eight facing pairs, the logic strip and the entry SRAM to the
+north, and the row-bit wiring on M6 over the macros. Both pictures are the
+flow's own final routing views, scaled by `make pictures`, and the drop
+maps of the flow's own analysis stand beside them.
 
 ## Targets and results
 
-Figures come from commit `cb083ae` and the runs named, which are recorded in
-[runs/](runs/runs.rst). A target with no run is open.
+Figures come from commit `cf54677` and the runs named, which are
+recorded in [runs/](runs/runs.rst). Neither level is signed off.
 
 | Target (the specification's limit) | Measured | Run |
 |---|---|---|
-| Core clock 1.0 GHz at SS, bank | sign-off: setup +6.7 ps at SS in both modes; hold -11.3 ps at FF on 28 macro address inputs | `bank_final_1`, [sign-off excerpt](runs/bank_signoff_1.txt) |
-| Core clock 1.0 GHz at SS, top | placed, before repair: WNS -180 ps, TNS -2.9 ns | `top_place_2` |
-| Register port 100 MHz, scan shift 100 MHz | constrained; `signoff --early` sdc check passes in both modes | CI `early-top` |
-| Setup 30 ps, hold 8 ps uncertainty; key 450/400 ps; result 400 ps; register port 5 ns | in the constraints; sdc check passes at both levels | CI `early-bank`, `early-top` |
+| Core clock 1.0 GHz at SS, bank | setup -12.1 ps at SS on 35 port paths; hold -15.6 ps at FF on 42 macro address inputs | `bank_signoff_2` ([excerpt](runs/bank_signoff_2.txt)) |
+| Core clock 1.0 GHz at SS, top | setup -14.1 ps at SS on 68 endpoints; hold -13.4 ps at SS, -10.3 ps at TT, -9.9 ps at FF; flat across the hierarchy, hold -79.2 ps at SS from a bank output into the top | `top_signoff_1`, `make flat-timing` |
+| Register port 100 MHz, scan shift 100 MHz | constrained; the sdc check passes at both levels in both modes | `bank_signoff_2`, `top_signoff_1` |
+| Uncertainty 30/8 ps; key 450/400 ps; result 400 ps; register port 5 ns | in the constraints; sdc check passes | `bank_signoff_2`, `top_signoff_1` |
 | Key-to-result latency at most 10 cycles | 10 cycles (`bench_latency_cycles`) | top bench, workload run |
-| Seven lookups in eight cycles | 875 per 1,000 cycles (`bench_lookup_rate_permille`) | top bench, workload run |
-| Bank utilization 53% | 53.1% placed, 54.4% routed | `bank_place_1`, `bank_final_1` |
-| Channels between banks at most 12 um | 10 um, held by the top floorplan check | `top_place_1` |
-| Banks M1 to M6, top M1 to M7, M8 and M9 power only | bank routed with no signal above M6, no router violation, DRC and LVS pass in sign-off; top not routed | `bank_route_1`, `bank_final_1` |
-| SLVT at most 32% of cells | bank 7.4% placed; top 10.4% at synthesis | `bank_place_1`, `top_place_1` |
-| Static IR drop within 3% at 1.25 times peak (0.8% bank, 1.6% top, at peak) | bank: 1.12% VDD, 1.22% VSS at 98 mW (over its 0.8%); top: not run | `bank_final_1` sign-off |
-| Cells, bank (estimate 23,500, limit 47,000) | 20,285 at synthesis, 32,315 routed with hold buffers and taps | `bank_place_1`, `bank_final_1` |
-| Cells, top (estimate 14,000, limit 28,000) | 18,441 at synthesis | `top_place_1` |
-| SRAM macros | 136 (16 x `fakeram_256x128` and 1 x `fakeram7_128x64` in each bank) | `bank_place_1` |
-| Testbench, coverage, mutants | both levels pass; coverage bank 100%/100%, top 98.8%/97.9% lines/branches; mutants top 30/30 and 19/20 at the commit before the merge pipelining | CI `function-bank`, `function-top`; coverage `signoff --only coverage` |
+| Seven lookups in eight cycles | 875 per 1,000 cycles | top bench, workload run |
+| Bank utilization 53% | 53.2% (cells and macros over the core; 53.6% with taps) | `bank_signoff_2`, `make check-targets` |
+| Channels between banks at most 12 um | 10 um | `top_final_1`, `make check-targets` |
+| Banks M1 to M6, top M1 to M7, M8 and M9 power only | bank: no signal above M6, no router violation, DRC and LVS pass; top: no signal above M7, no router violation, routing and LVS checks pass | `bank_signoff_2`, `top_signoff_1` |
+| SLVT at most 32% of cells | bank 5.6%, top 4.5% of standard cells | `make check-targets` |
+| Static IR drop within 3% at 1.25 times peak (0.8% bank, 1.6% top, at peak) | bank 0.91% on VDD and 0.92% on VSS at 98.7 mW; top 9.94% on VDD and 11.43% on VSS, at the centres of two banks | `bank_signoff_2`, `top_signoff_1` |
+| Cells, bank (estimate 23,500, limit 47,000) | 20,285 at synthesis, 30,950 standard cells routed without taps and fillers | `bank_signoff_2`, `make check-targets` |
+| Cells, top (estimate 14,000, limit 28,000) | 18,622 at synthesis (the eight banks not counted) | `top_final_1` |
+| SRAM macros | 136 (16 `fakeram_256x128` and 1 `fakeram7_128x64` in each bank) | `bank_final_2` |
+| Testbench, coverage, mutants | both levels pass; coverage bank 100%, top 98.8% of lines and 97.9% of branches; mutants bank 30/30 and 20/20, top 30/30 and 18/20 | CI `function-bank`, `function-top` |
+
+The SRAMs have a typical view only, so every figure on a path through them,
+and the power and drop figures, are estimates.
 
 ## Status
 
 Closed: the interface and specification, the Murphi models of the move
-ordering, the Python reference model and its cases, the RTL of both levels,
-both testbenches with their workload, mutant and coverage checks, the
-constraints of both modes, and the flow of both levels through placement. The
-bank is routed to GDS with no router violation.
+ordering, the Python reference model and its cases, the RTL of both levels
+(frozen, Caddo-ACL Specification, section 12.8), both testbenches with their
+workload, mutant and coverage checks, the constraints of both modes, and the
+flow of both levels to GDS, with a full sign-off run of the bank and of the
+top but for its DRC. The project's own checks outside sign-off are written
+and run: the scan shift simulation through every chain (both levels pass),
+the four-state reset check, flat timing across the hierarchy (it fails, see
+below), and the layout and clock targets (utilization, channels and SLVT
+pass). The summed drop (`make ir-sum`) needs the top's full report, which
+the unfinished run did not write, and was not run on it.
 
-Open, and not signed off:
+Open, and not signed off (each miss stands in `signoff/pending` with its
+figure):
 
-- Bank: the first full sign-off run (`bank_final_1`) passes 24 checks,
-  DRC, LVS, equivalence, gate simulation, mutants, coverage and setup among
-  them. It fails hold at FF by 11.3 ps on 28 macro address inputs, the slew
-  limit on 103 pins (worst 420 ps against 320 ps at SS), output buffers on
-  three scan outputs, and the bank's IR budget (1.12% and 1.22% against
-  0.8%, at 98 mW of workload power where the grid was sized for 48 mW).
-  Each miss stands in `signoff/pending`.
-- Top: placed setup misses by 180 ps, from the core reset into the command
-  unit and from control logic that placement pulls west of the spine centre
-  (`top_place_2`). Clock tree, routing, GDS and sign-off of the top have not
-  been run, so the IR drop, DRC, LVS and timing targets of the top are open.
-- The full-table run of the top bench (1,024 inserts, about 4.5 million
-  cycles) is outside the sign-off run list because of its length; it passes
-  through `make sim-full`. The FULL rejection is therefore not covered by the
-  sign-off runs, and the top's coverage misses those lines.
-- A clean-clone run of `.ci/run` takes about 45 minutes, 29 of them in the
-  top's mutant check, against an aim of 20. The top's early sign-off runs on
-  its synthesized netlist, where the scan chain ends have no path yet, so its
-  exception check is open there (it passes on the placed top).
-- The top bench's twelve runs take about 42 s unloaded, a little over the
-  40 s that the sign-off command asks for.
-- The project's own scripts for flat timing across the hierarchy, the scan
-  shift simulation through every chain, the clock-tree slew at every pin and
-  the summed IR drop are not written yet.
-- RTL freeze has not been declared.
+- Bank (`bank_signoff_2`, 23 checks pass): setup -12.1 ps on port paths whose
+  budgets count from a mean clock arrival that moved after the clock tree;
+  hold -15.6 ps at FF on 42 macro address inputs, where the SRAM clock wires
+  came out slower after routing than estimated; 12 pins over the slew limit
+  at SS and 46 at FF; port-register skew of 58.5 ps against 50 ps and clock
+  pin slew of 119 ps at TT against 60 ps on four pins; and the drop of
+  0.91%/0.92% against 0.8%, now at the north edge of the logic strip beyond
+  the last M6 pair. The ECO stage on the routed bank (`make acl_bank-eco`)
+  repairs slew and hold and routes the bank again, but its one run made slew
+  and setup worse on the new routes and was dropped (`bank_eco_1`), so
+  `make signoff` leaves it out.
+- Top (`top_signoff_1` on run `top_final_1`): setup -14.1 ps at SS on 68
+  endpoints and hold -13.4 ps at SS and -9.9 ps at FF after extraction; 19
+  pins over the slew limit; clock-pin slew of 85.5 ps at TT on two pins; the
+  banks' scan inputs differ from the synthesized netlist in the equivalence
+  check; 365 crossings had no entry in the sign-off configuration (the
+  entries are now written and not yet run); and a drop of 9.94% and 11.43%
+  against 1.6%, which the analysis puts at the centres of two banks, where
+  it feeds each bank's 98.7 mW. How a bank's current enters the top's grid
+  in that analysis is not yet examined. The levels check cannot pass while
+  the bank does not. The run's DRC, mutant, levels and record checks had not
+  finished when the session ended, so the top has no DRC result yet (its
+  mutant check passes in CI).
+- Flat timing across the hierarchy (`make flat-timing`) finds a hold miss of
+  79.2 ps at SS and 45.3 ps at FF from `col_out` of `u_bank5` into the top's
+  column register, which the top's timing on the bank's Liberty view does
+  not show, and 19.6 ps of setup into the key register of `u_bank7`.
+- The top's mutant check leaves two survivors in the control logic (a row
+  read of one bank whose hold load is stuck, and an extra row read for bank
+  6), which still need better tests.
+- The full-table run of the top bench (about 4.5 million cycles) is outside
+  the sign-off run list because of its length and passes through
+  `make sim-full`, so the sign-off runs do not cover the FULL rejection.
+- A clean-clone run of `.ci/run` took 46 minutes on a loaded machine (all 12
+  steps passed at commit `feac145`), 34 of them in the top's mutant check,
+  against an aim of 20.
+- The top bench's runs take about 42 s unloaded, a little over the 40 s that
+  the sign-off command asks for.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, case check, four-state check, bench and mutant checks of both levels, the bank flow through placement with its checks, early sign-off of both levels |
+| `bash .ci/run` | the test command: model tests, case check, four-state check, bench, mutant and coverage checks of both levels, the bank flow through placement with its checks, early sign-off of both levels |
+| `make signoff` | rebuilds both levels to GDS with the bank's ECO and views, runs `signoff` on each level and the checks below; takes hours |
 | `make model` | the Murphi models of the move ordering (needs the `rumur` package) |
 | `make sim-full` | the full-table run of the top testbench, outside the sign-off list |
-| `make acl_bank-place`, `make acl_top-place` | the flow of a level up to placement (other stages: `-synth`, `-floorplan`, `-cts`, `-route`, `-final`) |
+| `make acl_bank-final`, `make acl_top-final` | the flow of a level to GDS (other stages: `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`) |
+| `make acl_bank-views VIEW_SOURCE=6_final` | the bank's LEF and its Liberty view at each corner, each corner in a session of its own |
+| `make acl_bank-eco` | slew and hold repair on the routed bank, routed again, then fill, reports and GDS in the variant `eco` (not yet usable, see Status) |
 | `make acl_bank-check-floorplan`, `make acl_top-check-floorplan` | the floorplan and scan checks of a placed level |
+| `make scan-shift` | a gate-level shift through every chain of both final netlists |
+| `make pictures` | the layout pictures in `runs/`, from the flow's final reports |
+
+## Checks outside sign-off
+
+Three make targets cover the targets that `signoff` does not measure. Each
+prints the databases its figures come from, and fails on a missed target, a
+missing input, a report line it cannot read, a tool that stops, or a
+time-out.
+
+| Command | What it checks |
+|---|---|
+| `make flat-timing` | The top's netlist linked with the routed netlist of each of the eight banks, each copy with its own parasitics, timed in sta with propagated clocks: setup at SS and hold at SS and FF in both modes, one corner a session. It reports the worst path overall and the worst paths from a top register into a bank and back, and fails on any negative slack or unclocked register. |
+| `make check-targets` | Bank utilization (standard cells and macros over the core, 53% within 2 points), the channels between neighbouring banks (at most 12 um) and the SLVT share of each level's standard cells (at most 32%, taps, fillers and decaps left out). At every mode and corner it reports the slew at each pin of both levels' clock trees, and the insertion delay and skew of `clk` across the hierarchy. |
+| `make ir-sum` | The static drop per rail from the sign-off reports of the bank and the top, scaled to 1.25 times peak power and added, against 3%. It prints the bump map that it assumed. |
+
+No constraint sets a clock-path slew limit, so `check-targets` reports clock
+slew, insertion delay and skew without a verdict; the sign-off command's own
+clock check judges clock-pin slew. In shift mode flat timing leaves
+`scan_en` free, because OpenSTA passes no clock edge through a clock gate
+whose test enable is held at 1.
+
+## Tools
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang,
-Verilator, Icarus Verilog 13, Python 3 and, for `make model` only, rumur. Only
-SIGNOFF PASS from `signoff run signoff/NAME.toml` counts as signed off.
+Verilator, Icarus Verilog 13, ImageMagick (for `make pictures` only),
+Python 3 and, for `make model` only, rumur. Only SIGNOFF PASS from
+`signoff run signoff/NAME.toml` counts as signed off.
 
 ## Documents
 
 - [Specification](doc/specification.rst): pipeline, memories, move engine,
-  clocks and resets, floorplan, power grid and the derivation of the main
-  sizes.
+  clocks and resets, floorplan, power grid, the derivation of the main sizes
+  and the RTL freeze.
 - [Interface](doc/interface.rst): ports, registers and behaviour at the ports
   of both levels.
 - [Design review](doc/design_review.rst): faults found in the plan, with their
   fixes and the tests that cover them.
+- [Grid note](doc/grid_note.rst): strap layers and pitches, bump assignment
+  and the drop of each rail at 1.25 times peak.
