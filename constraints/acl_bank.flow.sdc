@@ -15,10 +15,10 @@ source constraints/acl_bank.common.sdc
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold  9  -from [get_ports scan_en]
 
-# Routing took about 23 ps of hold from the macro address inputs at FF
-# between the flow's estimate and the extracted layout (run bank_final_1).
-# The flow repairs the macro inputs against 25 ps more hold uncertainty at
-# the SRAM clock pins only, so the many short hops between flops keep the
-# flow's own margin and take no extra buffers. A global margin of 30 ps
-# added about 9,400 buffers (run bank_grt_2).
-set_clock_uncertainty -hold 33.0 [get_pins *u_macro/clk]
+# The flow repairs the macro inputs against 34 ps more hold uncertainty at
+# the SRAM clock pins than sign-off. After routing, the launch registers'
+# leaf clocks came out later against the SRAM clocks than the estimate (FF
+# hold -15.6 ps with 25 ps extra in run bank_signoff_2), while the SRAM clock
+# pins themselves extract within 10 ps of it (run bank_final_3). The many
+# short flop hops keep the flow's own margin and take no extra buffers here.
+set_clock_uncertainty -hold 42.0 [get_pins *u_macro/clk]

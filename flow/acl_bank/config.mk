@@ -81,13 +81,22 @@ export CTS_CLUSTER_SIZE       = 24
 export CTS_CLUSTER_DIAMETER   = 30
 
 export BANK_SDC_FILE          = $(SDC_FILE)
-export SETUP_SLACK_MARGIN     = 0
+# The flow's setup slack came out 12 ps better than sign-off's on the routed
+# bank (run bank_signoff_2), and a margin of 15 ps met with 26 ps to spare
+# (run bank_final_3).
+export SETUP_SLACK_MARGIN     = 15
 
-export HOLD_SLACK_MARGIN      = 10
+# Scan hops between the hold and capture registers of neighbouring chunks
+# take their clocks from opposite halves of the tree, and routed clock wires
+# longer than the estimate moved one such pair by 36 ps against the placement
+# estimate. With a margin of 10 ps five hops missed by up to 2.0 ps at FF
+# (run bank_final_3).
+export HOLD_SLACK_MARGIN      = 20
 
 # Placement buffers on long nets met the 320 ps slew limit on estimated
 # wires and missed it by up to 100 ps once extracted (run bank_signoff_1).
-export SLEW_MARGIN            = 20
+# A margin of 30% left none over (run bank_final_3).
+export SLEW_MARGIN            = 30
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -98,6 +98,12 @@ set ::bank(m6_spacing)       0.096
 set ::bank(m6_pitch)         10.8
 set ::bank(m6_offset)        5.744
 
+# The outline grew to 135 um at RTL freeze, which left the north edge of the
+# logic strip 9.4 um beyond the last pair at the 10.8 um pitch, and the
+# bank's worst drop there (0.91% in run bank_signoff_2). One more pair sits
+# 3.5 um inside the north core edge.
+set ::bank(m6_north_offset)  131.2
+
 # ----------------------------------------------------------------------------
 # Routing and scan
 # ----------------------------------------------------------------------------

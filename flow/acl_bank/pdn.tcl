@@ -21,4 +21,8 @@ foreach offset $::bank(m5_channel_offsets) {
     -pitch $::bank(pair_pitch) -offset $offset
 }
 
+# North edge pair
+add_pdn_stripe -grid core -layer M6 -width $::bank(m6_width) -spacing $::bank(m6_spacing) \
+  -pitch 200 -offset $::bank(m6_north_offset)
+
 pdn_sram_grid [list $::bank(chunk_master) $::bank(entry_master)] $::bank(macro_halo)
