@@ -92,6 +92,54 @@ while {[llength $pending]} {
     }
   }
 }
+# ----------------------------------------------------------------------------
+# Stray registers on their own leaf buffer
+# ----------------------------------------------------------------------------
+
+# The placer leaves a few registers far from the rest of their gated group,
+# and the builder hangs them on a leaf beside the group. A capture register
+# of chunk 13 stood 95 um from its leaf buffer and saw 128 ps of clock slew
+# at TT (run bank_final_3). Each register more than stray_reach um from the
+# median of its leaf's registers gets a buffer of its own beside it, driven
+# from the same leaf net, so the long wire ends at one buffer input.
+set stray_reach [expr {25 * $dbu}]
+set stray_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set split 0
+foreach net $clock_nets {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] < 3} {
+    continue
+  }
+  set xs [lsort -integer [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 0}]]
+  set ys [lsort -integer [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 1}]]
+  set middle [expr {[llength $registers] / 2}]
+  set median_x [lindex $xs $middle]
+  set median_y [lindex $ys $middle]
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $median_x) + abs($y - $median_y) <= $stray_reach} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $stray_buffer "clkbuf_stray_$split"]
+    set stray_net [odb::dbNet_create $block "clknet_stray_$split"]
+    $stray_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $stray_net
+    [$buffer findITerm Y] connect $stray_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+}
+puts "Gave $split stray registers a clock buffer of their own"
+
 set moved 0
 foreach net $clock_nets {
   set driver ""
