@@ -94,10 +94,17 @@ set ::top(m6_offset)         2.13
 set ::top(m7_width)          0.544
 set ::top(m7_pitch)          5.4
 set ::top(m7_offset)         1.35
-set ::top(m8_width)          1.6
-set ::top(m8_pitch)          10.8
+set ::top(m8_width)          1.9
+set ::top(m8_pitch)          7.2
 set ::top(m8_offset)         2.7
-set ::top(m9_width)          1.6
+
+# Under each bump column M9 runs as three straps at the deck's widest M9
+# (2.0 um, rule M9.W.5), the middle one centred on the column. With gaps of
+# 2.0 um the grid generator dropped the middle strap without a message, so
+# the gaps are 3.0 um.
+set ::top(m9_width)          2.0
+set ::top(m9_straps)         3
+set ::top(m9_step)           5.0
 set ::top(bump_pitch)        50.0
 set ::top(bump_pad)          20.0
 

@@ -30,13 +30,16 @@ add_pdn_stripe -grid core -layer M8 -width $::top(m8_width) \
   -spacing [expr {$::top(m8_pitch) / 2 - $::top(m8_width)}] \
   -pitch $::top(m8_pitch) -offset $::top(m8_offset)
 
-# One M9 strap centred under each bump column, VDD on the first. A strap
+# Straps of M9 under each bump column, VDD on the first column. A strap
 # offset is that of its centre.
 set columns [expr {round($::top(width) / $::top(bump_pitch))}]
 set first_column [expr {($::top(width) - ($columns - 1) * $::top(bump_pitch)) / 2}]
-add_pdn_stripe -grid core -layer M9 -width $::top(m9_width) -starts_with POWER \
-  -spacing [expr {$::top(bump_pitch) - $::top(m9_width)}] \
-  -pitch [expr {2 * $::top(bump_pitch)}] -offset $first_column
+for {set strap 0} {$strap < $::top(m9_straps)} {incr strap} {
+  set offset [expr {$first_column + ($strap - ($::top(m9_straps) - 1) / 2) * $::top(m9_step)}]
+  add_pdn_stripe -grid core -layer M9 -width $::top(m9_width) -starts_with POWER \
+    -spacing [expr {$::top(bump_pitch) - $::top(m9_width)}] \
+    -pitch [expr {2 * $::top(bump_pitch)}] -offset $offset
+}
 
 # The deck wants 45 nm between V6 and V7 cuts and more room between V8 cuts
 # than the default arrays leave, so every upper connection has its own pitch.
