@@ -11,6 +11,7 @@ module acl_cmd_unit
   input  logic                          scan_en,
 
   // Command crossing
+  input  logic                          command_enable,
   input  logic                          cmd_req,
   input  logic [1:0]                    staged_opcode,
   input  logic [KEY_WIDTH-1:0]          staged_value,
@@ -106,9 +107,10 @@ module acl_cmd_unit
   logic           reject_busy;
 
   // While a command is checked its outcome is not known, so no request is
-  // taken and no status snapshot is sent until the check ends.
+  // taken and no status snapshot is sent until the check ends. No request is
+  // taken in a core reset either, although this logic enters it later.
   assign checking    = state == CHECK | state == PROBE | state == PLAN;
-  assign take        = core_rst_n & cmd_req_sync & !cmd_ack & !checking;
+  assign take        = command_enable & cmd_req_sync & !cmd_ack & !checking;
   assign accept      = take & state == IDLE;
   assign reject_busy = take & state != IDLE;
 

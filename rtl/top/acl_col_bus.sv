@@ -9,7 +9,7 @@ module acl_col_bus
   input  logic                                 clk,
   input  logic [1:0]                           half_rst_n,
   input  logic [2:0]                           phase,
-  input  logic                                 key_ready,
+  input  logic                                 lookup_slot,
   input  logic                                 next_op_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  slot_op_t                             next_op,
@@ -41,18 +41,18 @@ module acl_col_bus
   logic [CHUNKS-1:0]      new_column;
   logic [CHUNKS-1:0]      rule_column;
 
-  // Sources, decoded as the operation enters the operation register (key_ready
-  // is low in the update slot)
+  // Sources, decoded as the operation enters the operation register
+  // (lookup_slot is low in the update slot)
   for (genvar b = 0; b < BANKS; b++) begin : g_source
     always_ff @(posedge clk) begin
-      if (!key_ready)
+      if (!lookup_slot)
         column_source[b] <= next_op_valid & next_op.row_read & !next_op.new_rule
                           & next_op.source_bank == BANK_WIDTH'(b);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!key_ready)
+    if (!lookup_slot)
       column_rule <= next_op_valid & next_op.row_read & next_op.new_rule;
   end
 
@@ -126,7 +126,7 @@ module acl_col_bus
   always_ff @(posedge clk) begin
     if (|word_select)
       entry_word <= source_word;
-    else if (!key_ready && next_op_valid && next_op.entry_write && next_op.new_rule)
+    else if (!lookup_slot && next_op_valid && next_op.entry_write && next_op.new_rule)
       entry_word <= rule_word;
   end
 

@@ -15,6 +15,7 @@ module acl_key_pipe
   input  logic                                next_op_valid,
   input  slot_op_t                            next_op,
   output logic [2:0]                          phase,
+  output logic                                lookup_slot,
   output logic                                update_slot,
   output slot_op_t                            op,
   output logic                                input_valid,
@@ -29,17 +30,19 @@ module acl_key_pipe
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      phase     <= PHASE_SLOT;
-      key_ready <= 1'b0;
+      phase       <= PHASE_SLOT;
+      lookup_slot <= 1'b0;
     end
     else begin
-      phase     <= phase + 3'd1;
-      key_ready <= phase != 3'd7;
+      phase       <= phase + 3'd1;
+      lookup_slot <= phase != 3'd7;
     end
   end
 
-  // key_ready is low in the update slot and while the core is in reset
-  assign update_slot = core_rst_n & !key_ready;
+  // lookup_slot still holds its old value in the first cycle of a core reset,
+  // so the synchronized reset closes the port in that cycle.
+  assign key_ready   = lookup_slot & core_rst_n;
+  assign update_slot = core_rst_n & !lookup_slot;
 
   // ---------------------------------------------------------------------------
   // Key input register, edge 0
@@ -57,11 +60,11 @@ module acl_key_pipe
       input_valid <= key_take;
   end
 
-  // The key and tag registers load whenever key_ready is high, so key_valid
+  // The key and tag registers load in every lookup cycle, so key_valid
   // drives only the valid flop. In the update slot the key bus carries the
   // row in every chunk.
   always_ff @(posedge clk) begin
-    if (key_ready) begin
+    if (lookup_slot) begin
       input_key <= key_data;
       input_tag <= key_tag;
     end

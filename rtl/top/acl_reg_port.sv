@@ -8,6 +8,7 @@ module acl_reg_port
 (
   input  logic                          reg_clk,
   input  logic                          reg_rst_n,
+  input  logic                          rst_n,
   input  logic                          scan_en,
   input  logic                          rp_req,
   input  logic                          rp_write,
@@ -32,6 +33,7 @@ module acl_reg_port
   // ---------------------------------------------------------------------------
 
   logic reset_n;
+  logic core_reset_n;
   logic cmd_ack_sync;
   logic sts_req_sync;
 
@@ -39,6 +41,12 @@ module acl_reg_port
     .clk (reg_clk),
     .d   (reg_rst_n),
     .q   (reset_n)
+  );
+
+  acl_sync u_sync_core_reset (
+    .clk (reg_clk),
+    .d   (rst_n),
+    .q   (core_reset_n)
   );
 
   acl_sync u_sync_cmd_ack (
@@ -205,7 +213,10 @@ module acl_reg_port
       fresh <= copy & state == WAIT_STATUS;
   end
 
-  assign command_done = state == WAIT_STATUS & cmd_ack_sync & fresh & mirror.result != RESULT_RESET & seen;
+  // No COMMAND write is acknowledged once the core reset is seen here. The
+  // command unit enters reset later than this synchronizer can take, so an
+  // acknowledge never rests on a status that the reset has already cleared.
+  assign command_done = state == WAIT_STATUS & cmd_ack_sync & fresh & mirror.result != RESULT_RESET & seen & core_reset_n;
 
   always_ff @(posedge reg_clk) begin
     if (!reset_n) begin

@@ -1,11 +1,12 @@
 // ============================================================================
-// acl_reset_ctrl.sv    Core reset synchronizer and control reset register
+// acl_reset_ctrl.sv    Core reset synchronizer and control reset delay
 // ============================================================================
 
 module acl_reset_ctrl (
   input  logic clk,
   input  logic rst_n,
   output logic core_rst_n,
+  output logic command_enable,
   output logic control_rst_n
 );
 
@@ -17,12 +18,33 @@ module acl_reset_ctrl (
     .q   (core_rst_n)
   );
 
-  // The command unit, planner, sequencer and tables run one cycle behind,
-  // so the wide reset net of the control logic starts at a register that
-  // placement can put among its loads. The minimum reset of 64 cycles
-  // leaves room for the extra cycle.
+  // ---------------------------------------------------------------------------
+  // Control reset delay
+  // ---------------------------------------------------------------------------
+
+  // The register port can still acknowledge a COMMAND write until its own
+  // synchronizer shows rst_n low, up to 3 reg_clk cycles after the fall. The
+  // command unit, planner, sequencer and tables enter reset this many cycles
+  // after the lookup pipeline, so that the status behind every acknowledge
+  // is still theirs, and leave it one cycle after it. A longer delay would
+  // outgrow the minimum reset length.
+  localparam int CONTROL_DELAY = 40;
+
+  logic [CONTROL_DELAY-1:0] control_delay;
+
+  // A cycle out of reset fills every stage, so the delay counts from the
+  // last fall of core_rst_n. The line holds no count that a power-up could
+  // leave unknown.
   always_ff @(posedge clk) begin
-    control_rst_n <= core_rst_n;
+    control_delay[0] <= core_rst_n;
+    for (int i = 1; i < CONTROL_DELAY; i++)
+      control_delay[i] <= core_rst_n | control_delay[i-1];
   end
+
+  // The first stage stops new commands from the second cycle of the reset.
+  // The last drives the wide reset net of the control logic from a register
+  // that placement can put among its loads.
+  assign command_enable = control_delay[0];
+  assign control_rst_n  = control_delay[CONTROL_DELAY-1];
 
 endmodule

@@ -37,13 +37,15 @@ module acl_top
   // ---------------------------------------------------------------------------
 
   logic core_rst_n;
+  logic command_enable;
   logic control_rst_n;
 
   acl_reset_ctrl u_reset (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .core_rst_n    (core_rst_n),
-    .control_rst_n (control_rst_n)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .core_rst_n     (core_rst_n),
+    .command_enable (command_enable),
+    .control_rst_n  (control_rst_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -64,6 +66,7 @@ module acl_top
   acl_reg_port u_reg_port (
     .reg_clk      (reg_clk),
     .reg_rst_n    (reg_rst_n),
+    .rst_n        (rst_n),
     .scan_en      (scan_en),
     .rp_req       (rp_req),
     .rp_write     (rp_write),
@@ -122,6 +125,7 @@ module acl_top
     .clk                  (clk),
     .core_rst_n           (control_rst_n),
     .scan_en              (scan_en),
+    .command_enable       (command_enable),
     .cmd_req              (cmd_req),
     .staged_opcode        (staged_opcode),
     .staged_value         (staged_value),
@@ -280,6 +284,7 @@ module acl_top
   // ---------------------------------------------------------------------------
 
   logic [2:0]                phase;
+  logic                      lookup_slot;
   slot_op_t                  op;
   logic                      input_valid;
   logic [KEY_WIDTH-1:0]      input_key;
@@ -296,6 +301,7 @@ module acl_top
     .next_op_valid (next_op_valid),
     .next_op       (next_op),
     .phase         (phase),
+    .lookup_slot   (lookup_slot),
     .update_slot   (update_slot),
     .op            (op),
     .input_valid   (input_valid),
@@ -362,7 +368,7 @@ module acl_top
     .clk            (clk),
     .half_rst_n     (half_rst_n),
     .phase          (phase),
-    .key_ready      (key_ready),
+    .lookup_slot    (lookup_slot),
     .next_op_valid  (next_op_valid),
     .next_op        (next_op),
     .op             (op),
@@ -388,7 +394,7 @@ module acl_top
     .clk           (clk),
     .half_rst_n    (half_rst_n),
     .phase         (phase),
-    .key_ready     (key_ready),
+    .lookup_slot   (lookup_slot),
     .next_op_valid (next_op_valid),
     .next_op       (next_op),
     .op            (op),

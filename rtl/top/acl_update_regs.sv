@@ -9,7 +9,7 @@ module acl_update_regs
   input  logic                                 clk,
   input  logic [1:0]                           half_rst_n,
   input  logic [2:0]                           phase,
-  input  logic                                 key_ready,
+  input  logic                                 lookup_slot,
   input  logic                                 next_op_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  slot_op_t                             next_op,
@@ -52,11 +52,12 @@ module acl_update_regs
   logic [SLOT_WIDTH-1:0] entry_slot;
   logic                  take;
 
-  // key_ready is low in the update slot. The core reset is left out to keep
-  // its net off these paths. The control logic enters reset one cycle after
-  // the key pipeline, so an operation can still be offered in the first
-  // reset cycle, and the half reset clears the strobes decoded from it.
-  assign take = !key_ready & next_op_valid;
+  // lookup_slot is low in the update slot and in a core reset. The core
+  // reset is left out to keep its net off these paths. The control logic
+  // enters reset 40 cycles after the key pipeline, so an operation can still
+  // be offered early in the reset, and the half reset clears the strobes
+  // decoded from it.
+  assign take = !lookup_slot & next_op_valid;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_decode
     logic source;
