@@ -183,3 +183,55 @@ reason why there is none. The top testbench runs are those of
        a level is not kept, and rules that overlap and must keep an order are
        given different levels (Caddo-ACL Interface, section 5.3).
      - top ``+test=overlap``
+   * - R15
+     - A core reset that reaches the core while a ``COMMAND`` write waits for
+       its second status copy. The control logic enters reset one cycle after
+       the lookup pipeline, loads its second snapshot at its last live edge,
+       and clears ``cmd_ack`` one edge later. The register side copies that
+       snapshot and raises ``rp_ack`` up to three ``reg_clk`` cycles into the
+       core reset, and ``cmd_req`` then falls, so the core never takes the
+       command again. The port has accepted a write while the logic behind it
+       was in reset, and the command is lost with the table.
+     - medium
+     - The register side synchronizes ``rst_n`` itself and raises no
+       ``rp_ack`` for a ``COMMAND`` write while that synchronizer shows the
+       core in reset. The command unit enters reset 40 cycles after the
+       lookup pipeline, so every acknowledge comes before it loses the status
+       behind it, and a write not yet acknowledged sees ``cmd_ack`` fall and
+       is taken again after the reset (Caddo-ACL Specification, sections 4.4
+       and 6.2, Caddo-ACL Interface, section 6).
+     - top ``+test=resets_min`` and ``+test=core_reset``, and
+       ``+test=command_reset`` alone. ``rst_n`` falls for the minimum length
+       at each ``clk`` cycle from the rise of ``rp_req`` to past the fall of
+       ``rp_ack``, with a shifted ``reg_clk`` phase in each ``reg_clk``
+       cycle, and writes are also raised in the last four ``reg_clk`` cycles
+       of a reset. No ``COMMAND`` write may be acknowledged from the third
+       ``reg_clk`` edge after ``rst_n`` falls until the core reset ends, and
+       one acknowledged earlier must not run again after it. On the RTL of
+       commit ``d9bd2f8``, ``+test=command_reset +seed=13`` run with no error
+       limit finds 4 of 201 reset starts acknowledged at the third edge, 20.4
+       to 23.4 ns after ``rst_n`` fell, and none of the 4 runs after the
+       reset. On the RTL of commit ``57e6c0e``, which has the fix, every
+       acknowledge after the fall comes at the first or second edge, at most
+       19.4 ns after it, and the run passes.
+   * - R16
+     - A key offered in the first cycle of a core reset. ``key_ready`` is a
+       register that the synchronized reset clears one edge after it falls, so
+       in that cycle ``key_ready`` is still high, and a key offered then is
+       taken at the edge at which the input register is reset. No result
+       follows.
+     - medium
+     - ``key_ready`` at the port is its register ANDed with the synchronizer
+       output at the spine centre, so it is low from the first cycle of the
+       reset (Caddo-ACL Specification, section 6.2).
+     - every top run with a core reset, and ``+test=key_reset`` alone: 16
+       resets of the minimum length, two starting in each cycle of the 8-cycle
+       frame, with ``key_valid`` high in every cycle. ``key_ready`` must be low
+       from the cycle after the second ``clk`` edge that samples ``rst_n`` low
+       to the second edge that samples it high, and every key taken after
+       that gives one result. On the RTL of commit ``d9bd2f8``,
+       ``+test=key_reset +seed=14`` takes a key in the first cycle of 14 of
+       the 16 resets (in the other two that cycle is an update slot), and
+       ``basic``, ``chain``, ``overlap``, ``core_reset``, ``resets_min`` and
+       ``murphi`` fail on the same rule. On the RTL of commit ``57e6c0e``
+       every run passes.

@@ -344,12 +344,14 @@ Reset          Minimum low time      Effect
 
 Each reset input passes through a two-flop synchronizer in its own domain, so
 the logic behind it enters and leaves reset up to 3 cycles of its clock after
-the input falls and rises, and the command logic of the core up to 4 cycles.
-"In reset" below means that synchronized state. The registered outputs
-(``key_ready``, ``res_*``, ``rp_ack``, ``rp_rdata``) follow it one cycle
-later, so a key taken in the cycle in which the core enters reset is dropped
-with no result, and an ``rp_ack`` that is high stays high for that cycle.
-Their effects on the lookup and register ports are given here.
+the input falls and rises. The command logic of the core leaves reset up to 4
+cycles after ``rst_n`` rises, and enters it up to 43 cycles after ``rst_n``
+falls, so that a ``COMMAND`` acknowledge never rests on a state that the reset
+has cleared. "In reset" below means the synchronized state. ``key_ready``
+falls in the first cycle in which the core is in reset. The registered outputs
+(``res_*``, ``rp_ack``, ``rp_rdata``) follow the reset one cycle later, so a
+result can still leave in that cycle, and an ``rp_ack`` that is high stays
+high for it. Their effects on the lookup and register ports are given here.
 
 - While the core is in reset, and until ``key_ready`` first rises after it, no
   key is taken and no result leaves. No result of a key taken before the reset
@@ -358,6 +360,10 @@ Their effects on the lookup and register ports are given here.
   ``COMMAND`` during a core reset is held, with ``rp_ack`` low, and is taken
   after the core reset ends, against the empty table. ``STATUS.COUNT`` then
   reads 1.
+- From the third rising edge of ``reg_clk`` after ``rst_n`` falls until the
+  core reset ends, no write to ``COMMAND`` is acknowledged. One acknowledged
+  at the first or second edge was taken before the reset, which clears it
+  with the table, so ``STATUS.COUNT`` reads 0 after the reset.
 - A core reset during a command that the core has taken but not yet
   acknowledged clears that command with the table. The write to ``COMMAND``
   is then taken again after the reset, so it runs once against the empty

@@ -206,6 +206,36 @@ buffers at the 2,281 macro inputs (section 12.5). The estimate is 23,500
 cells. It is checked at the first synthesis and again on the routed bank
 (section 12.7).
 
+The measured sizes of both levels are given in the following table, against
+the estimates of section 12.7. The bank's figures are from run bank_final_2
+and the top's from run top_final_1. Synthesis counts the standard cells of
+the netlist without the macros (the synthesis report of each run), and the
+routed count and area leave out the macros, taps, fillers and decaps.
+
+========  ========  ==========  ===========  ===============  ==============================
+Level     Estimate  Synthesis   Routed       Routed area      Planned size
+========  ========  ==========  ===========  ===============  ==============================
+acl_bank  23,500    20,285      30,950       4,335 um2        20,300 at synthesis, 31,000
+                                                              routed
+acl_top   14,000    18,622      29,669       4,189 um2        18,600 at synthesis, 29,700
+                                                              routed
+========  ========  ==========  ===========  ===============  ==============================
+
+The bank's estimate counted the hold buffers at the macro inputs, which
+synthesis does not add, and synthesis came in 14% under it. The routed bank
+holds 7,640 hold buffers, within the 6,800 to 11,400 of section 12.5, and
+2,725 buffers of placement repair, which the estimate left out. It ends 32%
+over the estimate. Its outline already follows the routed area (section
+12.1).
+
+Synthesis of the top came in 33% over its estimate. The first synthesis of
+the top gave 18,441 cells (run top_place_1), and the RTL after the changes of
+section 12.8 gave 181 more, so the estimate was low from the start.
+The flow then added 5,651 hold buffers, 3,730 buffers of placement repair
+and 1,086 buffers on long wires. The planned sizes above replace both estimates.
+At 4,189 um2 the top's cells take about 8% of the spine's 53,750 um2,
+against the 5% of section 12.2.
+
 4. Top level
 ============
 
@@ -330,16 +360,25 @@ shows the command (Caddo-ACL Interface, section 4.4). A snapshot that shows
 rise again. Either means that a core reset has cleared the command, which the
 core then takes again after its reset, against the empty table.
 
-One window remains. If the core reset reaches the core just after it has
-loaded the second snapshot, the register side can still copy that snapshot and
-raise ``rp_ack`` before it sees ``cmd_ack`` fall, with the status from before
-the reset. The command is then lost with the table, and only a later
-``STATUS.COUNT`` of 0 shows it. The window closes when the synchronized
-``cmd_ack`` falls, up to 3 ``reg_clk`` cycles after the reset reaches the core.
+Through the crossings alone, the register side would learn of a core reset up
+to 3 ``reg_clk`` cycles late, and could copy a snapshot that left the command
+unit before the reset and acknowledge a command that the reset has already
+cleared. Two measures close this window. The register side synchronizes
+``rst_n`` itself (``u_reg_port.u_sync_core_reset``) and raises no ``rp_ack``
+for a ``COMMAND`` write while that synchronizer shows the core in reset. The
+command unit enters reset later than the lookup pipeline, by more than that
+synchronizer can take (section 6.3), so every acknowledge comes before the
+command unit has lost the status behind it. A write acknowledged after
+``rst_n`` has fallen was taken before the reset, which then clears it with the
+table. A write not yet acknowledged is held, and ``cmd_ack`` falls when the
+command unit enters reset, so the core takes it again after the reset.
 
 The registers on both sides of each crossing sit at the west end of the spine,
 next to the register port pins, so that the crossing paths stay within their
-bound (section 7).
+bound (section 7). The input of ``u_reg_port.u_sync_core_reset`` is the
+exception. It runs from the ``rst_n`` pin at the centre of the north edge to the
+west end, about 0.9 mm, under the same bound as the path from that pin to the
+core's synchronizer.
 
 4.5 Command unit
 ----------------
@@ -545,29 +584,47 @@ asserted. In ``shift`` each scan chain is on one of the two clocks (section
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Each passes
 through a two-flop synchronizer wrapper (``acl_sync``) in its own domain,
-``u_reset.u_sync_reset`` and ``u_reg_port.u_sync_reset``. Neither stage has a
-reset, so both edges are synchronized, and the start and the end of each reset
-fall on a clock edge of its domain. No flop has an asynchronous reset, because
-no ASAP7 scan flop has one, and all resets in the design are synchronous.
+``u_reset.u_sync_reset`` and ``u_reg_port.u_sync_reset``. ``rst_n`` also has a
+synchronizer in the register port (``u_reg_port.u_sync_core_reset``), which
+tells the register side that the core is in reset (section 4.4). No stage has
+a reset, so both edges are synchronized, and the start and the end of each
+reset fall on a clock edge of its domain. No flop has an asynchronous reset,
+because no ASAP7 scan flop has one, and all resets in the design are
+synchronous.
 
 The lookup pipeline at the spine centre runs on the synchronizer output. The
-command unit, planner, sequencer and tables run on a register after it
-(``u_reset.control_rst_n``), so they enter and leave reset one cycle later.
-The register is placed among the control logic, which keeps the long wire
-from the synchronizer and the wide reset net in separate cycles. A register
-for each half of the spine resets the broadcast and update registers of that
-half, and a register for each bank drives the bank's ``rst_n``. A bank's
-reset thus lags the core's by two register stages, and a bank leaves reset
-one cycle before the first key can reach it. An operation that the control
-logic offers in the first cycle of the reset is decoded, and the half reset
-clears its strobes before they reach a bank.
+command unit, planner, sequencer and tables run on ``u_reset.control_rst_n``,
+the last of a line of 40 registers after the synchronizer. Every stage is set
+while the synchronizer output is high, and otherwise takes the stage before
+it, so the control logic leaves reset one cycle after the lookup pipeline and
+enters it 40 cycles after the last fall of the synchronizer output. The delay
+lets the register side stop acknowledging ``COMMAND`` writes before the
+command unit loses its state (section 4.4). The line holds no count, so a
+power-up leaves it in a known state once the reset has filled it. The last
+register is placed among the control logic, which keeps the long wire from
+the synchronizer and the wide reset net in separate cycles. The first
+(``u_reset.command_enable``) stops the command unit from taking a request from
+the second cycle of the reset, so the core takes no command while it is in
+reset.
 
-``key_ready`` and ``res_valid`` are registers that the core reset clears at its
-first edge. In the first cycle in which the core is in reset they still hold
-their earlier values, so a key offered in that cycle is taken at the port but
-dropped without a result, and the result of a key taken before the reset can
-still leave. From the next cycle on no key is taken and no result leaves. The
-core takes no command while it is in reset.
+A register for each half of the spine resets the broadcast and update
+registers of that half, and a register for each bank drives the bank's
+``rst_n``. A bank's reset thus lags the core's by two register stages, and a
+bank leaves reset one cycle before the first key can reach it. Until it enters
+reset, the control logic can still offer operations. Each is decoded, and the
+half reset clears its strobes before they reach a bank. The sequencer and the
+command unit advance only in update slots, which the key pipeline does not
+mark while it is in reset, and what else the control logic changes in those
+cycles is cleared when it enters reset.
+
+``key_ready`` is its register ANDed with the synchronizer output, both at the
+spine centre. In the first cycle of the reset the register still holds its
+earlier value, and the AND closes the port in that cycle, so no key is taken
+while the lookup pipeline is in reset. The AND adds one gate to the
+``key_ready`` output path, which has the output delay of section 9.1.
+``res_valid`` is a register that the core reset clears at its first edge, so
+the result of a key taken before the reset can still leave in the first cycle
+of the reset. From the next cycle on no result leaves.
 
 The register port acknowledges an access only once its synchronized reset has
 ended, and ``rp_ack`` falls at the first edge of the reset. The cut rule of the
@@ -576,6 +633,10 @@ without reset holds the previous cycle's reset state, so that cycle is known,
 and an access whose ``rp_req`` is high from it to the end of the reset is
 acknowledged without effect and sets ``STATUS.INTERRUPTED``. The effect of each
 reset alone is given in the Caddo-ACL Interface, section 6.
+
+The register port also holds back the acknowledge of every ``COMMAND`` write
+while its synchronizer of ``rst_n`` shows the core in reset (section 4.4).
+Other accesses go on as usual, so ``STATUS`` can be read during a core reset.
 
 The enable of a gated register that has a reset includes the reset, because a
 synchronous reset acts only on a clock edge.
@@ -594,24 +655,36 @@ Item              Cycles  What must happen while the reset is low
 Banks             9       each bank's ``rst_n`` stays low for the bank's minimum
                           (Caddo-ACL Interface, section 7.3) after the two register
                           stages.
-Lookup pipeline   1       the valid flag of each stage is cleared. The input register
-                          and the tag delay line clear at the first reset edge, which
-                          also drops a key taken in that cycle, and the broadcast
-                          stage one edge later.
-Command crossing  35      the register side can still acknowledge a ``COMMAND`` write
-                          on a snapshot from before the reset, and lower ``cmd_req``,
-                          until its synchronizer shows ``cmd_ack`` low, up to 3
-                          ``reg_clk`` cycles after the reset clears ``cmd_ack``. The
-                          core sees ``cmd_req`` low up to 3 cycles after that. It
-                          must still be in reset then, or it would take the
-                          acknowledged command again, against the empty table.
+Lookup pipeline   1       the valid flag of each stage is cleared. ``key_ready``
+                          falls with the synchronizer output, the input register and
+                          the tag delay line clear at the first reset edge, and the
+                          broadcast stage one edge later.
+Control logic     41      the synchronizer output stays low through the 40 stages of
+                          the control reset line, and the control logic takes the
+                          reset at the next edge, which also clears the tables.
+Command crossing  54      the command unit clears ``cmd_ack`` and ``sts_req`` up to 44
+                          cycles after ``rst_n`` falls, and the register side sees
+                          both low up to 3 ``reg_clk`` cycles (30 cycles) later. Until
+                          then it can still hold a snapshot from before the reset
+                          with the synchronized ``cmd_ack`` high. Its synchronizer of
+                          ``rst_n`` must therefore still show the reset, which it
+                          does for at least 2 ``reg_clk`` cycles (20 cycles) after
+                          ``rst_n`` rises.
 Status crossing   0       nothing. The core loads a new snapshot only when
                           ``sts_req`` and the synchronized ``sts_ack`` are both low,
                           however short the reset.
 ================  ======  ===========================================================
 
-The command crossing sets the length at about 35 cycles, and the interface's
-minimum of 64 covers it.
+The command crossing sets the length at 54 cycles, and the interface's minimum
+of 64 covers it.
+
+The delay of the control reset lies between two bounds. The register side can
+acknowledge a ``COMMAND`` write up to the second rising edge of ``reg_clk``
+after ``rst_n`` falls, and the command unit takes its reset more than 42 cycles after the fall,
+which leaves 12 cycles to spare at 100 MHz. A longer delay would lengthen the
+command crossing row, which has 10 cycles to spare against the minimum of 64.
+Both bounds hold for any ``reg_clk`` period shorter than 14 ns, and in
+``shift``, where both clocks run at the same rate.
 
 The register port reset must clear the register side's command state,
 ``cmd_req``, ``sts_ack``, ``rp_ack`` and ``mirror``, which takes one
@@ -639,8 +712,8 @@ empty stage before it.
 
 The crossings of the block are listed in the following table, with the scheme
 names of the crossing check of ``signoff`` and the instance names of the RTL.
-All are at the top level. The ``rst_n`` synchronizer sits at the spine centre
-below its pin, and the others at the west end of the spine. For a synchronizer
+All are at the top level. The core's ``rst_n`` synchronizer sits at the spine
+centre below its pin, and the others at the west end of the spine. For a synchronizer
 the receiving register is its first stage.
 
 .. list-table::
@@ -664,6 +737,12 @@ the receiving register is its first stage.
      - reg_clk
      - synchroniser
      - ``u_reg_port.u_sync_reset.meta``
+     - none
+   * - ``rst_n``
+     - pin
+     - reg_clk
+     - synchroniser
+     - ``u_reg_port.u_sync_core_reset.meta``
      - none
    * - ``u_reg_port.cmd_req``
      - reg_clk
@@ -1210,6 +1289,11 @@ Control reset register ``control_rst_n`` after     run top_place_2, -180 ps from
 the core reset synchronizer                        spine centre into the command unit 300 um west
 Copy of the command slot for the free-slot update  run top_place_2, the decode registers of the far banks
 and the bank decode                                behind the command register at the west end
+Control reset delayed by a 40-stage line, and a    review finding R15, a ``COMMAND`` write acknowledged
+``reg_clk`` synchronizer of ``rst_n`` that holds   after the core reset had reached the command unit
+off ``COMMAND`` acknowledges
+``key_ready`` ANDed with the synchronized core     review finding R16, a key taken in the first cycle of a
+reset                                              core reset gave no result
 =================================================  ==========================================================
 
 13. Verification
@@ -1224,31 +1308,41 @@ RTL, and checks each result against its scoreboard. Its runs are selected with
 ``+test=``, as listed in the following table. The first row and the bank's
 workload run are the runs that the limits and the power analysis read.
 
-=========  ====================  ================================================================
-Bench      Run                   Purpose
-=========  ====================  ================================================================
-top        ``+test=workload``    back-to-back random keys while a move chain runs. It prints
-                                 ``FIGURE lookup_rate_permille N`` (results per 1,000 cycles,
-                                 over a whole number of 8-cycle frames, at least 875) and
-                                 ``FIGURE latency_cycles N`` (the largest latency seen, at most
-                                 10), and gives the activity for power.
-top        ``+test=basic``       register map, inserts without moves, ``READ``, ``DELETE``,
-                                 ``EMPTY`` and ``OPCODE``
-top        ``+test=chain``       a downward and an upward chain of two moves
-top        ``+test=cross_bank``  moves across a bank boundary, within a half and between the
-                                 halves
-top        ``+test=overlap``     order within a level, and a moved rule over a slot whose old
-                                 column accepted other values
-top        ``+test=busy``        commands written while a chain runs
-top        ``+test=full``        the table filled to ``FULL``, then a slot freed and refilled
-top        ``+test=core_reset``  core resets in traffic, during a chain and at each step of a
-                                 ``COMMAND`` write
-top        ``+test=reg_reset``   register port resets in traffic and at each cycle of an access
-top        ``+test=resets_min``  both resets at their minimum length, alone and overlapping
-top        ``+test=murphi``      the cases of the move-ordering model check (section 13.2)
-bank       ``+test=workload``    the bank's power workload, with back-to-back random keys and a
-                                 row read or write in every update slot
-=========  ====================  ================================================================
+=========  =========================  ================================================================
+Bench      Run                        Purpose
+=========  =========================  ================================================================
+top        ``+test=workload``         back-to-back random keys while a move chain runs. It prints
+                                      ``FIGURE lookup_rate_permille N`` (results per 1,000 cycles,
+                                      over a whole number of 8-cycle frames, at least 875) and
+                                      ``FIGURE latency_cycles N`` (the largest latency seen, at most
+                                      10), and gives the activity for power.
+top        ``+test=basic``            register map, inserts without moves, ``READ``, ``DELETE``,
+                                      ``EMPTY`` and ``OPCODE``
+top        ``+test=chain``            a downward and an upward chain of two moves
+top        ``+test=cross_bank``       moves across a bank boundary, within a half and between the
+                                      halves
+top        ``+test=overlap``          order within a level, and a moved rule over a slot whose old
+                                      column accepted other values
+top        ``+test=busy``             commands written while a chain runs
+top        ``+test=full``             the table filled to ``FULL``, then a slot freed and refilled
+top        ``+test=spread``           chains that fill and refill the slots of four banks, one run
+                                      for each half
+top        ``+test=core_reset``       core resets in traffic, during a chain and at each step of a
+                                      ``COMMAND`` write, then a key offered in every cycle around
+                                      each core reset edge
+top        ``+test=reg_reset``        register port resets in traffic and at each cycle of an access
+top        ``+test=resets_min``       both resets at their minimum length, alone and overlapping,
+                                      and a core reset started at every ``clk`` cycle of a
+                                      ``COMMAND`` write with the ``reg_clk`` phase moved in each
+                                      ``reg_clk`` cycle
+top        ``+test=murphi``           the cases of the move-ordering model check (section 13.2)
+top        ``+test=command_reset``    the ``COMMAND`` sweep of ``resets_min`` alone, outside the
+                                      sign-off list
+top        ``+test=key_reset``        the key sweep of ``core_reset`` alone, outside the sign-off
+                                      list
+bank       ``+test=workload``         the bank's power workload, with back-to-back random keys and a
+                                      row read or write in every update slot
+=========  =========================  ================================================================
 
 The cases of the Caddo-ACL Design Review name the runs that cover each
 finding. A short four-state simulation in Icarus (``scripts/xcheck_reset.sh``)
