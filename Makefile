@@ -103,3 +103,4 @@ clean:
 -include flow/acl_top.mk
 -include flow/scan.mk
 -include flow/checks.mk
+-include flow/views.mk

@@ -230,11 +230,11 @@ over the estimate. Its outline already follows the routed area (section
 
 Synthesis of the top came in 33% over its estimate. The first synthesis of
 the top gave 18,441 cells (run top_place_1), and the RTL after the changes of
-section 12.8 gave 181 more, so the estimate was low from the start.
-The flow then added 5,651 hold buffers, 3,730 buffers of placement repair
-and 1,086 buffers on long wires. The planned sizes above replace both estimates.
-At 4,189 um2 the top's cells take about 8% of the spine's 53,750 um2,
-against the 5% of section 12.2.
+section 12.8 gave 181 more, so the estimate was low from the start. The flow
+then added 5,651 hold buffers, 3,730 buffers of placement repair and 1,086
+buffers on long wires. The planned sizes above replace both estimates. At
+4,189 um2 the top's cells take about 8% of the spine's 53,750 um2, against
+the 5% of section 12.2.
 
 4. Top level
 ============
@@ -1175,26 +1175,35 @@ are estimates from the kit's SS Liberty and the macros' typical view: about
 output and 55 ps of setup for a macro, with the 10% derate taken on both, and
 30 ps of uncertainty.
 
-=====  =============================================  ==========  ============  =============
-Edge   Path                                           Fixed part  Rest          Longest wire
-=====  =============================================  ==========  ============  =============
-0      key pins to key input register                 505 ps      495 ps        175 um
-1      key input register to broadcast register       125 ps      875 ps        390 um
-2      broadcast register to bank input register      125 ps      875 ps        385 um
-3      bank input register to chunk SRAM address      155 ps      845 ps        130 um
-4      chunk SRAM to row capture register             295 ps      705 ps        40 um
-5      row capture register, AND, match register      125 ps      875 ps        210 um
-6      match register, encoder, entry SRAM address    155 ps      845 ps        short
-7      entry SRAM to bank output register             295 ps      705 ps        30 um
-8      bank output register, four-way first hit,      125 ps      875 ps        200 um
+=====  =============================================  ==========  =========  ============  =============
+Edge   Path                                           Fixed part  Clock OCV  Rest          Longest wire
+=====  =============================================  ==========  =========  ============  =============
+0      key pins to key input register                 505 ps      61 ps      434 ps        175 um
+1      key input register to broadcast register       125 ps      66 ps      809 ps        390 um
+2      broadcast register to bank input register      125 ps      101 ps     774 ps        385 um
+3      bank input register to chunk SRAM address      155 ps      44 ps      801 ps        130 um
+4      chunk SRAM to row capture register             295 ps      33 ps      672 ps        40 um
+5      row capture register, AND, match register      125 ps      37 ps      838 ps        210 um
+6      match register, encoder, entry SRAM address    155 ps      26 ps      819 ps        short
+7      entry SRAM to bank output register             295 ps      43 ps      662 ps        30 um
+8      bank output register, four-way first hit,      125 ps      104 ps     771 ps        200 um
        half merge register
-9      half merge register, two-way pick, output      125 ps      875 ps        390 um
+9      half merge register, two-way pick, output      125 ps      61 ps      814 ps        390 um
        register
-out    output register to ``res_*`` pins              500 ps      500 ps        135 um
-=====  =============================================  ==========  ============  =============
+out    output register to ``res_*`` pins              500 ps      58 ps      442 ps        135 um
+=====  =============================================  ==========  =========  ============  =============
 
 The fixed part of edge 0 and of the outputs includes the port delay. The
-hold buffers at the macro inputs take about 60 to 130 ps of the rest at edges
+clock OCV is the 5% derate on the parts of the launch and capture clock
+paths that the two do not share, which the timer does not credit back. It
+was measured at SS on the worst path of each edge with the banks timed flat
+in the top (run flat_timing_3, on runs top_final_1 and bank_final_2), and it
+comes out of the rest. A stage at a port takes the clock of the register
+that the port delays count from. Edges 2 and 8 carry about 100 ps, because
+the far bank columns take ``clk`` ahead of the delay chain at the root of
+the top's tree (section 10.4), so a top register and a far bank share no
+clock path after the ``clk`` port. The figures on the SRAM edges rest on
+the macros' typical view and are estimates. The hold buffers at the macro inputs take about 60 to 130 ps of the rest at edges
 3 and 6 (section 12.5). With the whole merge in one stage, the path from the
 bank output registers to the output register ran from the pins of ``u_bank0``,
 ``u_bank3``, ``u_bank4`` and ``u_bank7`` to the spine centre, about 590 um,

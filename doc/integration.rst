@@ -1,0 +1,351 @@
+.. ============================================================================
+.. integration.rst    Integration notes of the block for the chip
+.. ============================================================================
+
+===============================
+Caddo-ACL Integration Notes
+===============================
+
+1. Block
+========
+
+``acl_top`` is the ingress ACL of one switch pipeline, hardened as one block
+of 1,580 x 308 um in ASAP7. It takes one 128-bit key with an 8-bit tag per
+cycle from the parser at its north edge and returns the first matching rule
+of 1,024 to the action stage at its south edge, ten cycles later. Rules are
+written through a register port at the west end. The block holds eight
+copies of the hardened partition ``acl_bank``, which the chip does not see
+separately. The switch places four such blocks, one per pipeline.
+
+The figures in these notes were read from the routed databases of runs
+top_final_1 (top) and bank_final_2 (bank) by ``make views`` (section 9), and
+will be restated on the final run. Neither level is signed off yet, and the
+open items are listed in the README.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The block is a rectangle of 1,580 x 308 um with its origin at the lower left
+corner, and is placed unrotated, with the parser to the north. Its core
+spans y = 0.27 to 307.53 um. The banks sit in two rows of four along a
+central spine from y = 137 to 171 um (Caddo-ACL Specification, section
+10.1).
+
+2.2 Signal pins
+---------------
+
+Every signal pin lies on the block's edge, in the groups listed below. Bits
+are in ascending order from west to east on the north and south edges and
+from south to north on the west edge. Positions are pin centres in um. The
+M7 pins are 0.032 x 0.256 um at a pitch of 0.384 um, in runs of up to five
+between the M7 power straps, and the M4 pins are 0.192 x 0.024 um at a pitch
+of 0.288 um.
+
+================================  =====  ======  =====  ====================
+Pins                              Count  Edge    Layer  Position
+================================  =====  ======  =====  ====================
+``key_valid``                     1      north   M7     x = 747.664
+``key_tag[7:0]``                  8      north   M7     x = 748.048 to 751.504
+``key_data[59:0]``                60     north   M7     x = 752.656 to 783.888
+``clk``                           1      north   M7     x = 789.328
+``rst_n``                         1      north   M7     x = 790.224
+``key_data[127:60]``              68     north   M7     x = 795.600 to 831.440
+``key_ready``                     1      north   M7     x = 831.824
+``res_valid``, ``res_hit``        2      south   M7     x = 775.056, 775.440
+``res_tag[7:0]``                  8      south   M7     x = 775.824 to 780.048
+``res_index[9:0]``                10     south   M7     x = 780.432 to 795.984
+``res_action[15:0]``              16     south   M7     x = 796.368 to 804.496
+``scan_in[8:0]``                  9      west    M4     y = 140.220 to 142.524
+``scan_en``                       1      west    M4     y = 142.812
+``rp_rdata[31:0]``                32     west    M4     y = 143.100 to 152.028
+``rp_ack``                        1      west    M4     y = 152.316
+``reg_clk``                       1      west    M4     y = 152.604
+``reg_rst_n``                     1      west    M4     y = 152.892
+``rp_req``, ``rp_write``          2      west    M4     y = 153.180, 153.468
+``rp_addr[7:0]``                  8      west    M4     y = 153.756 to 155.772
+``rp_wdata[31:0]``                32     west    M4     y = 156.060 to 164.988
+``scan_out[8:0]``                 9      west    M4     y = 165.276 to 167.580
+================================  =====  ======  =====  ====================
+
+The ports and the behaviour at them are specified in the Caddo-ACL
+Interface, section 2. The east edge has no pin.
+
+3. Clocks
+=========
+
+3.1 Clocks and modes
+--------------------
+
+The block has two clocks, which are asynchronous to each other. Both must
+run while either reset is low.
+
+===========  ===========  ========  ========  ==================================
+Clock        Pin          func      shift     Domain
+===========  ===========  ========  ========  ==================================
+``clk``      north, M7    1.0 GHz   100 MHz   key and result ports, the banks,
+                                              scan chains 0 to 7
+``reg_clk``  west, M4     100 MHz   100 MHz   register port, scan chain 8
+===========  ===========  ========  ========  ==================================
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF
+(0.77 V, 0 C) for hold, with 30 ps of setup and 8 ps of hold uncertainty.
+
+3.2 Insertion delay and skew
+----------------------------
+
+The block contains its clock trees. The following table gives the arrival of
+each clock at the block's registers, counted from its pin, in functional
+mode with the extracted parasitics and with the constraints' driver on the
+pin. Each figure is the mean of the early and late arrival, in ps. Port
+registers are those that take a data input or drive an output. Skew is the
+spread from the earliest to the latest register of the row.
+
+=========  ===========================  =====  =====  =====  =====  =====
+Corner     Sinks of the clock           Count  Min    Mean   Max    Skew
+=========  ===========================  =====  =====  =====  =====  =====
+SS         ``clk``, top registers       3,961  753.9  800.7  967.6  213.7
+SS         ``clk``, port registers      137    828.7  834.5  837.7  8.9
+SS         ``clk``, bank pins           8      437.7  453.2  486.5  48.8
+SS         ``reg_clk``, all registers   402    214.3  223.7  261.1  46.8
+SS         ``reg_clk``, port registers  335    214.3  224.0  228.0  13.7
+TT         ``clk``, top registers       3,961  575.7  607.9  745.1  169.4
+TT         ``clk``, port registers      137    629.4  637.1  640.4  11.0
+TT         ``clk``, bank pins           8      331.7  350.1  364.1  32.4
+TT         ``reg_clk``, all registers   402    156.9  164.4  194.4  37.5
+TT         ``reg_clk``, port registers  335    156.9  164.7  167.6  10.7
+FF         ``clk``, top registers       3,961  472.8  498.3  619.2  146.4
+FF         ``clk``, port registers      137    513.8  524.5  528.2  14.4
+FF         ``clk``, bank pins           8      271.0  291.0  302.0  30.9
+FF         ``reg_clk``, all registers   402    125.0  131.5  157.7  32.7
+FF         ``reg_clk``, port registers  335    125.0  131.7  134.1  9.1
+=========  ===========================  =====  =====  =====  =====  =====
+
+Each bank's registers see ``clk`` at the bank's pin plus the insertion
+delay inside the bank, which the bank's views record as 260.0 to 391.3 ps at
+SS, 203.4 to 316.3 ps at TT and 171.7 to 276.0 ps at FF. Across the whole
+block ``clk`` therefore reaches its registers between about 698 and 968 ps
+at SS, 535 and 745 ps at TT, and 443 and 619 ps at FF. The clock tree was
+built to bring the bank registers level with the top's, not to a target
+insertion delay.
+
+The port budgets of section 4 count from the mean arrival at the registers,
+so the chip must clock the parser's and the action stage's registers about
+800 ps (SS) after the block's ``clk`` pin, or take the difference out of the
+budgets. The Liberty views carry the clock path of each pin as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, without the pin's
+driver.
+
+4. Port budgets
+===============
+
+The block's constraints give the outside world the budgets listed below.
+Each input delay is the time that the driving side takes of the cycle, and
+each output delay the time that the receiving side takes, both counted from
+the mean clock arrival at the block's registers (section 3.2). Every input
+is assumed driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with
+5 fF.
+
+==========================================  =========  ===============  ===============
+Ports                                       Clock      func             shift
+==========================================  =========  ===============  ===============
+``key_valid``, ``key_tag``, ``key_data``    clk        450 ps input     5.0 ns input
+``key_ready``                               clk        400 ps output    5.0 ns output
+``res_*``                                   clk        400 ps output    5.0 ns output
+``rp_req``, ``rp_write``, ``rp_addr``,      reg_clk    5.0 ns input     5.0 ns input
+``rp_wdata``
+``rp_ack``, ``rp_rdata``                    reg_clk    5.0 ns output    5.0 ns output
+``scan_in[7:0]``, ``scan_out[7:0]``         clk        false path       5.0 ns each way
+``scan_in[8]``, ``scan_out[8]``             reg_clk    false path       5.0 ns each way
+``scan_en``                                 none       held at 0        held at 1
+``rst_n``, ``reg_rst_n``                    none       asynchronous     asynchronous
+==========================================  =========  ===============  ===============
+
+Hold is checked with zero input and output delay. The two reset pins need no
+timing relation to either clock (section 5). The following table gives what
+the Liberty views ask of the pins, in ps, from the rising edge at the
+block's clock pin, with the outputs loaded with 5 fF. A negative setup means
+that the input may arrive after that edge.
+
+==========================  ========  ===============  ===============
+Pins                        Clock     SS               FF
+==========================  ========  ===============  ===============
+``key_*`` inputs, setup     clk       -491 at most     -347 at most
+``key_*`` inputs, hold      clk       699 at most      436 at most
+``key_ready``               clk       1,211 to 1,213   736 to 747
+``res_*``                   clk       962 to 1,106     590 to 667
+``rp_*`` inputs, setup      reg_clk   625 at most      368 at most
+``rp_*`` inputs, hold       reg_clk   100 at most      66 at most
+``rp_ack``, ``rp_rdata``    reg_clk   358 to 471       215 to 292
+==========================  ========  ===============  ===============
+
+The large hold and clock-to-output figures on ``clk`` follow from its
+insertion delay of section 3.2, which the chip's clock tree must match.
+
+5. Resets
+=========
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are
+active low and asynchronous to both clocks. Each enters a two-flop
+synchronizer in its own domain, which takes both edges, so the chip may
+assert and release either reset at any time, with both clocks running. The
+path from each reset pin to
+its first synchronizer stage is bounded at 1.0 ns inside the block. The
+minimum low times are those of the Caddo-ACL Interface, section 6, listed
+below.
+
+=============  ====================  =============================================
+Reset          Minimum low time      Set by
+=============  ====================  =============================================
+``rst_n``      64 ``clk`` cycles     the command crossing to the register port,
+                                     with margin (Caddo-ACL Specification,
+                                     section 6.3)
+``reg_rst_n``  4 ``reg_clk`` cycles  the register side's command state, doubled
+=============  ====================  =============================================
+
+The two resets may overlap in any way. While ``rst_n`` is low no key is
+taken and no result leaves, and the table is emptied. While ``reg_rst_n`` is
+low no register access is acknowledged, and a running command completes.
+
+6. Register port
+================
+
+The register port is a four-phase request and acknowledge handshake on
+``reg_clk`` with an 8-bit word address and 32-bit write and read data. An
+access is held on ``rp_req`` until ``rp_ack`` rises, and the next one starts
+after ``rp_ack`` has fallen. Thirteen registers at addresses 0x00 to 0x0C
+stage a rule, start ``INSERT``, ``DELETE`` and ``READ`` commands, and report
+their outcome. A plain access is acknowledged in the cycle after the request
+is seen, and a write to ``COMMAND`` once its outcome shows in ``STATUS``,
+within 40 ``reg_clk`` cycles while the core is out of reset. Handshake,
+register map, commands and reset behaviour are specified in the Caddo-ACL
+Interface, sections 4 and 6.
+
+7. Test
+=======
+
+Both levels are full scan with muxed scan flops, stitched in the layout. The
+chains of the top are listed below. Chain j runs through the four chains of
+``u_bankj`` and then through the top's ``clk`` flops nearest that bank. Each
+scan flop inverts its data, so a chain with an odd number of flops delivers
+its input inverted at its output.
+
+=========  ===============================  =========  =====  ========
+Chain      Ports                            Clock      Flops  Output
+=========  ===============================  =========  =====  ========
+0 to 2     ``scan_in[j]``, ``scan_out[j]``  clk        5,537  inverted
+3          ``scan_in[3]``, ``scan_out[3]``  clk        5,538  true
+4 to 7     ``scan_in[j]``, ``scan_out[j]``  clk        5,537  inverted
+8          ``scan_in[8]``, ``scan_out[8]``  reg_clk    402    true
+=========  ===============================  =========  =====  ========
+
+The chains were traced and shifted in a gate-level simulation of the
+hand-off netlists (``scripts/scan_shift.sh``), which passed on every chain.
+In shift mode ``scan_en`` is held at 1 and both clocks run at 100 MHz, with
+5 ns for each scan input and output on its chain's clock. ``scan_en`` drives
+the scan enable of every flop and the test enable of every clock gate
+(``ICGx4_ASAP7_75t_L``, 90 in the top and 36 in each bank), so every gated
+flop is clocked while it shifts. Its distribution is a buffer tree, and the
+Liberty views ask it to be stable about 4.9 ns (SS) before the ``clk`` edge,
+so it must change at least one shift cycle ahead of the first shift or
+capture edge.
+
+8. Power
+========
+
+8.1 Supply pins and bumps
+-------------------------
+
+``VDD`` and ``VSS`` (0.70 V nominal) enter only through bumps on the block's
+M9 straps. Each rail has 16 M9 straps of 1.6 um across the full height, one
+every 100 um, with the ``VDD`` straps centred at x = 15, 115 ... 1,515 um and
+the ``VSS`` straps at x = 65, 165 ... 1,565 um. The LEF gives these straps
+as the supply pins, with the ends of the lower straps and rails where they
+meet the outline. The bump map assumed by the drop analysis has 20 um pads
+on a 50 um pitch, in 32 columns of 6 that alternate between the rails, 96
+bumps for each rail. The columns sit over the M9 straps, and the rows at
+y = 29, 79, 129, 179, 229 and 279 um. The bump map is generated into the
+top's sign-off configuration by ``make acl_top-bumps``.
+
+Strap layers, pitches and the drop of each rail against this bump map are
+given in the Caddo-ACL Grid Note, sections 1 to 3. The drop at 1.25 times
+peak power does not meet the specification's 3% yet.
+
+8.2 Routing layers
+------------------
+
+The block routes its signals on M2 to M7 (M2 to M6 inside the banks), and M8
+and M9 carry its power grid only. Its LEF obstructs M1 to M9 over the whole
+outline, so no signal of the chip crosses the block. Signals connect at the
+edge pins of section 2.2, and the supplies at the M9 straps.
+
+9. Hand-off views
+=================
+
+``make views`` writes the views of both levels into ``build/handoff/acl_top``
+and ``build/handoff/acl_bank`` from each level's final database, and
+``make acl_top-handoff`` or ``make acl_bank-handoff`` writes one level. Each
+session runs with at most 2 threads, and both levels take about 8 minutes.
+The views are not kept in the repository. The files of each level are listed
+below.
+
+===============================  ==============================================================
+File                             Content
+===============================  ==============================================================
+``LEVEL.gds``                    the final layout. The top's holds the eight banks, merged by
+                                 the flow from the bank's GDS.
+``LEVEL.lef``                    the abstract: outline, signal and supply pins, and
+                                 obstructions on every layer that the level uses
+``LEVEL_slow.lib``,              timing views at SS, TT and FF, one session each, without the
+``LEVEL_typical.lib``,           constraints' port drivers
+``LEVEL_fast.lib``
+``LEVEL.v``                      the netlist without taps, fillers and decaps
+``LEVEL.physical.v``             the netlist of every cell, with the supply pins
+``LEVEL.spef``                   the extracted parasitics. ASAP7 has one set of extraction
+                                 rules, and sign-off reads the same extraction at every corner.
+``LEVEL.MODE.CORNER.sdc``        the constraints of ``func`` and ``shift``, resolved at each
+                                 corner as in the sign-off run, in ps and fF
+``LEVEL.clock.CORNER.txt``       the clock arrival figures of section 3.2
+``LEVEL.ports.txt``              the database's outline and ports, which the checks read
+``source.txt``                   the input databases and their checksums
+===============================  ==============================================================
+
+The timing views are written with the constraints that the flow repairs
+with, in which ``scan_en`` is not held, so the scan ports keep their arcs.
+The constraints of each mode sit apart in the SDC files. Their port delays
+name a register clock pin near the mean clock arrival at that corner, as the
+sign-off run chooses it. In ``func`` the written files hold the same
+constraints as those of the sign-off runs bank_signoff_2 and top_signoff_2 at
+every corner. In ``shift`` they differ from them in the reference register
+alone, because the clock gates whose test enable is held stop the clock in
+OpenSTA, and the mean is taken over the ungated registers. The reference
+then moves by about 28 ps at SS, against budgets of 5 ns.
+
+Each hand-off fails if one of its checks fails. The LEF must match the
+database's outline, pin names, directions, uses and pin layers, with both
+supply pins and obstructions present. Each Liberty view must name the
+netlist's ports and no other, with their directions. The GDS must have the
+level as its only top cell, span the outline and hold no empty cell but the
+SRAMs, and the top's bank cell must be placed eight times and equal the
+bank's GDS. The modes must be those of the sign-off configuration. The
+netlist is read back into sta with its SPEF and the ``func`` constraints at
+SS, timed once, and may leave no net with a load unannotated.
+``make views`` also requires the bank's views to equal those that the top
+was built with. On runs top_final_1 and bank_final_2 every check passed, and
+the read-back gave the worst setup and hold at SS of the sign-off runs (top
+-14.1 and -13.4 ps, bank -12.1 and +16.7 ps).
+
+10. Estimates
+=============
+
+The kit's SRAM macros (``fakeram_256x128`` and ``fakeram7_128x64``) have a
+typical timing view only, which is used at every corner with a derate of
+10%. Every timing figure on a path through an SRAM is therefore an estimate,
+and so are the power and drop figures, whose SRAM power is the
+specification's figure added to that view. The ports of both levels are
+registered, so the port arcs of the Liberty views do not pass through an
+SRAM, but the block's internal closure does. The kit has no layout for the
+SRAMs, so their cells are empty in the GDS and must be replaced by the
+chip's SRAM layout. DRC and LVS of the block do not cover them.

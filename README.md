@@ -159,6 +159,30 @@ clock check judges clock-pin slew. In shift mode flat timing leaves
 `scan_en` free, because OpenSTA passes no clock edge through a clock gate
 whose test enable is held at 1.
 
+## Hand-off views
+
+`make views` writes the views of both levels for chip integration into
+`build/handoff/acl_top` and `build/handoff/acl_bank`, from each level's
+final database, in about 8 minutes (`make acl_top-handoff` or
+`make acl_bank-handoff` for one level). The views are not kept in the
+repository. Each level gets the files below.
+
+| View | Files |
+|---|---|
+| Layout | `LEVEL.gds`, the top's with the eight banks merged |
+| Abstract | `LEVEL.lef`, with signal and supply pins and obstructions |
+| Timing | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` |
+| Netlist | `LEVEL.v` without taps, fillers and decaps, `LEVEL.physical.v` with every cell and the supply pins |
+| Parasitics | `LEVEL.spef`, the one extraction that sign-off reads at every corner |
+| Constraints | `LEVEL.func.CORNER.sdc` and `LEVEL.shift.CORNER.sdc`, each mode resolved at each corner |
+
+The target fails if the LEF, Liberty or GDS disagrees with the database or
+the netlist, or if the netlist, read back into sta with its SPEF and timed,
+leaves a net with a load unannotated. `HANDOFF_DIR_acl_bank`,
+`HANDOFF_DIR_acl_top` and `HANDOFF_OUT` name other databases and another
+output folder. The pins, clocks, budgets and supplies that the chip must
+meet are in the [Integration Notes](doc/integration.rst).
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off,
