@@ -1169,11 +1169,11 @@ free track on each side takes 96 nm on M4 and M5 and 128 nm on M6 and M7.
 
 The latency is 10 cycles (section 2), which is the limit. Each stage must
 also fit one cycle at SS. The following table gives, for the path that ends at
-each edge, the fixed part of the cycle and its longest wire. The fixed parts
-are estimates from the kit's SS Liberty and the macros' typical view: about
-70 ps from clock to output and 25 ps of setup for a flop, 240 ps from clock to
-output and 55 ps of setup for a macro, with the 10% derate taken on both, and
-30 ps of uncertainty.
+each edge, the fixed part of the cycle, its clock OCV and its longest wire.
+The fixed parts are estimates from the kit's SS Liberty and the macros'
+typical view: about 70 ps from clock to output and 25 ps of setup for a
+flop, 240 ps from clock to output and 55 ps of setup for a macro, with the
+10% derate taken on both, and 30 ps of uncertainty.
 
 =====  =============================================  ==========  =========  ============  =============
 Edge   Path                                           Fixed part  Clock OCV  Rest          Longest wire
@@ -1193,17 +1193,19 @@ Edge   Path                                           Fixed part  Clock OCV  Res
 out    output register to ``res_*`` pins              500 ps      58 ps      442 ps        135 um
 =====  =============================================  ==========  =========  ============  =============
 
-The fixed part of edge 0 and of the outputs includes the port delay. The
-clock OCV is the 5% derate on the parts of the launch and capture clock
+The clock OCV is the 5% derate on the parts of the launch and capture clock
 paths that the two do not share, which the timer does not credit back. It
 was measured at SS on the worst path of each edge with the banks timed flat
 in the top (run flat_timing_3, on runs top_final_1 and bank_final_2), and it
 comes out of the rest. A stage at a port takes the clock of the register
 that the port delays count from. Edges 2 and 8 carry about 100 ps, because
 the far bank columns take ``clk`` ahead of the delay chain at the root of
-the top's tree (section 10.4), so a top register and a far bank share no
-clock path after the ``clk`` port. The figures on the SRAM edges rest on
-the macros' typical view and are estimates. The hold buffers at the macro inputs take about 60 to 130 ps of the rest at edges
+the top's tree (section 10.4). A top register and a far bank therefore
+share no clock path after the ``clk`` port. The figures on the SRAM edges
+rest on the macros' typical view and are estimates.
+
+The fixed part of edge 0 and of the outputs includes the port delay. The
+hold buffers at the macro inputs take about 60 to 130 ps of the rest at edges
 3 and 6 (section 12.5). With the whole merge in one stage, the path from the
 bank output registers to the output register ran from the pins of ``u_bank0``,
 ``u_bank3``, ``u_bank4`` and ``u_bank7`` to the spine centre, about 590 um,
@@ -1214,6 +1216,158 @@ half takes the four-way merge at edge 8, and the two-way pick follows at edge
 9, with one more stage in the tag delay line. No stage is left in reserve. The
 column bus has a register in each half for the same reason (section 4.7),
 which does not add to the latency.
+
+12.4.1 Bank port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's constraints give the top 600 ps of each cycle at every bank port,
+as the latest input arrival and as the output delay, and no time at the
+early end. Both count from the clock at the bank's reference register, the
+register nearest its mean clock arrival (section 9.1). The bank's own
+sign-off run (run bank_signoff_2) puts that clock 382.2 ps after the bank's
+``clk`` pin at SS and 243.5 ps at FF. Seen from the ``clk`` pin at SS, an
+input may arrive until 982.2 ps after the clock edge and must not change
+before 382.2 ps, and an output must reach the pin within 782.2 ps of the
+edge that launched it.
+
+Section 12.7 sets the top's share from the top's own arrival and required
+times at the bank pins. They were taken with the banks timed flat in the top
+(run flat_timing_3, on runs top_final_1 and bank_final_2). For each pin group
+and bank the check takes the path with the least slack through the group's
+pins and splits the time at the bank pin into the lines below, and a group
+takes the figure of its worst bank. The net across the bank edge is counted
+with the top. The times are taken at the first cell inside the bank on the
+way in and at the bank's output driver on the way out.
+
+- Capture terms, for an output: the period less the uncertainty and the
+  setup time of the top register, or for hold the uncertainty and the hold
+  time.
+- Clock skew: the clock arrival at the top register (for a top port, the
+  register that the port delays count from) less that at the bank's ``clk``
+  pin, each taken midway between late and early.
+- Data: clock to output and wire from the top register to the bank, or from
+  the bank's output driver to the top register.
+- Clock OCV: the 5% derate on the parts of the two clock paths that the top
+  register and the bank's ``clk`` pin do not share, less the timer's credit
+  for the part they do.
+
+An input's latest arrival is the skew plus the data plus the clock OCV. An
+output's required time is the capture terms plus the skew, less the data and
+the clock OCV. For hold the clock OCV changes sign. The functional groups at
+SS are derived for setup in the following table (times in ps).
+
+====================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Line                  ``lk_``     ``up_``     ``col_``    ``rst_n``   ``up_``     ``col_``    ``hit_``
+                      in          in          in          in          out         out         out
+====================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Worst bank            u_bank7     u_bank3     u_bank7     u_bank7     u_bank7     u_bank3     u_bank0
+Capture terms                                                         952.2       926.1       910.6
+Clock skew            351.6       371.7       394.6       473.8       366.6       370.8       377.2
+Data                  620.2       336.1       227.9       87.1        712.1       618.6       692.9
+Clock OCV             86.2        88.3        87.9        91.6        86.3        86.1        87.4
+Arrival or required   1058.1      796.0       710.3       652.5       520.4       592.2       507.4
+Bank budget           982.2       982.2       982.2       982.2       782.2       782.2       782.2
+Margin                -75.9       186.2       271.9       329.7       -261.8      -190.0      -274.8
+====================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+The hold derivation at SS and FF is given in the following table, with the
+earliest input arrival and the earliest time at which an output may change
+(times in ps).
+
+====================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Line                  ``lk_``     ``up_``     ``col_``    ``rst_n``   ``up_``     ``col_``    ``hit_``
+                      in          in          in          in          out         out         out
+====================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+SS worst bank         u_bank1     u_bank0     u_bank3     u_bank0     u_bank5     u_bank5     u_bank5
+SS capture terms                                                      14.1        13.8        14.8
+SS clock skew         329.8       333.8       333.2       366.3       377.5       386.8       374.2
+SS data               98.0        97.6        92.0        76.2        61.4        62.5        49.5
+SS clock OCV          31.9        83.9        83.4        86.6        47.5        48.3        47.7
+SS earliest time      395.9       347.5       341.8       355.9       377.8       386.4       387.2
+SS bank budget        382.2       382.2       382.2       382.2       382.2       382.2       382.2
+SS margin             13.7        -34.7       -40.4       -26.3       4.4         -4.2        -5.0
+FF worst bank         u_bank6     u_bank0     u_bank3     u_bank0     u_bank5     u_bank5     u_bank5
+FF capture terms                                                      13.8        14.3        19.2
+FF clock skew         182.5       176.6       173.6       203.9       220.8       232.9       341.6
+FF data               58.5        50.6        47.6        39.4        34.4        17.7        153.6
+FF clock OCV          30.6        52.9        52.7        55.2        30.9        31.6        37.5
+FF earliest time      210.3       174.3       168.5       188.1       231.0       261.2       244.7
+FF bank budget        243.5       243.5       243.5       243.5       243.5       243.5       243.5
+FF margin             -33.2       -69.2       -75.0       -55.5       12.5        -17.6       -1.2
+====================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+The scan group is timed in ``shift``, where the top's scan ports take 5 ns of
+the 10 ns period and feed the bank scan inputs directly. The data of the
+scan inputs includes that port delay. The derivation is given in the
+following table (times in ps).
+
+=====================  =============  =============  ===========  ===========
+Line                   SS setup, in   SS setup, out  SS hold, in  SS hold, out
+=====================  =============  =============  ===========  ===========
+Worst bank             u_bank3        u_bank2        u_bank0      u_bank0
+Capture terms                         9950.6                      18.9
+Clock skew             340.1          371.7          346.1        399.4
+Data                   5889.7         384.0          36.1         15.3
+Clock OCV              85.3           45.5           85.2         89.8
+Time at the pin        6315.1         9892.8         297.0        492.9
+Bank budget            982.2          9782.2         382.2        382.2
+Margin                 -5332.9        110.6          -85.2        -110.7
+=====================  =============  =============  ===========  ===========
+
+At FF the scan inputs arrive 84.1 ps before the budget and the scan outputs
+must hold 40.1 ps past it.
+
+The clock OCV is 86 to 92 ps on every functional group at SS, because the
+worst bank of each group is a far bank, whose clock shares only the ``clk``
+port with the top's registers (section 12.4). The key inputs arrive 75.9 ps
+after the budget. This is the flat setup miss of -39.5 ps into the key
+register of ``u_bank7`` seen from the bank pin, where the bank's own run,
+given the budget, has 84.8 ps. The update, column and reset inputs arrive
+186 to 330 ps before the budget. At the outputs the top needs the data 190
+to 275 ps before the budget lets the bank deliver it, because the read-data,
+column and result nets run for up to 712 ps to the registers at the middle
+of each half. The flat paths from the bank outputs still pass (55.8 ps at
+worst, from ``col_out`` of ``u_bank3``), since the bank's output registers
+launch well before the budget's limit. For hold, the update, column and
+reset inputs change up to 40.4 ps before the budget's earliest time at SS and
+75.0 ps at FF. The bank's own hold check assumes a later change than the top
+delivers. The column and result outputs must hold up to 5.0 ps past the
+reference clock at SS and 17.6 ps at FF.
+
+The budgets that follow from these figures by the rule of section 12.7 are
+listed below, as port delays of the bank's constraints counted from its
+reference register. Each maximum is the top's time at SS rounded up to
+10 ps, and each minimum covers the larger shortfall of SS and FF, rounded
+out to 10 ps. The constraints still hold 600 ps and 0 ps. A change needs new
+runs of both levels and of the flat check.
+
+=============  ====  ===========  =================  =====================================================
+Group          Edge  Now (ps)     Proposed (ps)      Reason
+=============  ====  ===========  =================  =====================================================
+``lk_``        in    600 / 0      680 / -40          arrives 675.9 ps after the reference clock at SS and
+                                                     33.2 ps before it at FF
+``up_``        in    600 / 0      420 / -70          413.8 ps after, 69.2 ps before
+``col_``       in    600 / 0      330 / -80          328.1 ps after, 75.0 ps before
+``rst_n``      in    600 / 0      280 / -60          270.3 ps after, 55.5 ps before
+``up_``        out   600 / 0      870 / 0            needed 861.8 ps before the next reference clock,
+                                                     hold met by 4.4 ps
+``col_``       out   600 / 0      790 / -20          790.0 ps, hold short by 17.6 ps at FF
+``hit_``       out   600 / 0      880 / -10          874.8 ps, hold short by 5.0 ps at SS
+``scan_``      in    600 / 0      5940 / -90         in ``shift``, 5932.9 ps after, of which 5 ns is the
+                                                     top's port delay, and 85.2 ps before
+``scan_``      out   600 / 0      490 / -120         in ``shift``, 489.4 ps, hold short by 110.7 ps at SS
+=============  ====  ===========  =================  =====================================================
+
+With these budgets the bank's own run gives the column and reset inputs
+270 to 320 ps more, where it now misses by 12.1 ps (run bank_signoff_2), and
+takes 80 ps from the key inputs, which then keep 4.8 ps. No split of the
+cycle closes the key path itself, which misses flat. At the outputs the bank
+keeps 90 to 180 ps after its reference clock. In the bank's own run the
+read-data and result outputs would then miss by 5.7 and 6.8 ps, and the
+column outputs by 117.9 ps at ``col_out[2]``, which has 72.1 ps at 600 ps.
+The flat run passes these paths, because the worst top path and the latest
+bank output of a group are not on one path. One budget for a whole group is
+pessimistic at the outputs.
 
 12.5 Hold buffers at macro inputs
 ---------------------------------

@@ -58,11 +58,18 @@ FLAT_OUT          = $(CHECKS_OUT)/flat
 FLAT_TOP_NETLIST  = $(if $(CHECKS_PLACED),$(FLAT_OUT)/placed/acl_top.v,$(CHECKS_TOP_DIR)/6_final.v)
 FLAT_TOP_SPEF     = $(if $(CHECKS_PLACED),$(FLAT_OUT)/placed/acl_top.spef,$(CHECKS_TOP_SPEF))
 
+# Each level's own sign-off run of the same databases, whose timing the flat
+# paths are set against
+FLAT_TOP_SIGNOFF  ?= build/signoff/acl_top
+FLAT_BANK_SIGNOFF ?= build/signoff/acl_bank
+
 flat_session = $(call checks_session,$(FLAT_OUT)/$(1)_$(2),1800, \
   env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCKS=$(CHECKS_CLOCKS) FLAT_RUN='$(strip $(CHECKS_RUN))' \
   FLAT_REPORT_DIR=$(FLAT_OUT) FLAT_LIBS='$(call checks_libs,$(call checks_tag,$(2)))' \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_BANK_NETLIST=$(CHECKS_BANK_DIR)/6_final.v FLAT_BANK_SPEF=$(CHECKS_BANK_DIR)/6_final.spef \
+  FLAT_TOP_DB=$(CHECKS_TOP_DB) FLAT_BANK_DB=$(CHECKS_BANK_DIR)/6_final.odb \
+  FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_BANK_SIGNOFF=$(FLAT_BANK_SIGNOFF) \
   sta -no_splash -threads $(CHECKS_THREADS) -exit scripts/flat_timing.tcl)
 
 flat-timing:

@@ -6,34 +6,8 @@
 # utilization, channels and SLVT share of one level, TARGETS_STEP=clock its
 # clock tree at one mode and corner.
 
-proc stop {reason} {
-  puts "check_targets: FAIL $reason"
-  exit 1
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    stop "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc readable {file} {
-  if {![file readable $file] || [file size $file] == 0} {
-    stop "cannot read $file"
-  }
-  return $file
-}
-
-proc first_line {text} {
-  return [lindex [split [string trim $text] "\n"] 0]
-}
-
-set summary {}
-proc note {line} {
-  puts $line
-  lappend ::summary $line
-}
+set check_name check_targets
+source [file join [file dirname [info script]] sta_common.tcl]
 
 set failures 0
 proc fail {reason} {
@@ -50,10 +24,6 @@ if {$level ni {acl_bank acl_top}} {
   stop "TARGETS_LEVEL is $level, expected acl_bank or acl_top"
 }
 file mkdir $report_dir
-
-proc stamp {file} {
-  return [format "  %-60s %s" $file [clock format [file mtime $file] -format "%Y-%m-%d %H:%M" -gmt 1]]
-}
 
 # ============================================================================
 # Layout
