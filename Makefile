@@ -92,9 +92,17 @@ CI_STEPS := unit cases-check xcheck function-bank function-top acl_bank-place \
             acl_bank-check-flow acl_bank-check-floorplan early-bank acl_bank-views \
             acl_top-synth early-top
 
-# The top's mutant check is the longest step, so it runs beside the others.
+# The top's mutant check is the longest step, so it runs beside the others
+# on 13 of the machine's 15 cores. The other steps run one at a time on the
+# remaining two, through FLOW_CORES for the flow and THREADS for signoff.
+# Their openroad checks, Icarus and Python runs use one core each.
+CI_BACKGROUND_CORES := 13
+CI_STEP_CORES       := 2
+
 ci test:
-	CI_BACKGROUND=function-top bash scripts/ci_steps.sh $(CI_STEPS)
+	CI_BACKGROUND=function-top CI_BACKGROUND_MAKE='THREADS=$(CI_BACKGROUND_CORES)' \
+	  CI_MAKE='THREADS=$(CI_STEP_CORES) FLOW_CORES=$(CI_STEP_CORES)' \
+	  bash scripts/ci_steps.sh $(CI_STEPS)
 
 clean:
 	rm -rf build/*

@@ -11,7 +11,11 @@ log_dir="${CI_LOG_DIR:-build/ci}"
 mkdir -p "$log_dir"
 
 # Steps named in CI_BACKGROUND start first and run beside the others.
+# CI_BACKGROUND_MAKE and CI_MAKE give make variables, such as thread counts,
+# to those steps and to the others.
 background=(${CI_BACKGROUND:-})
+background_make=(${CI_BACKGROUND_MAKE:-})
+step_make=(${CI_MAKE:-})
 declare -A pids starts
 
 count() {
@@ -29,7 +33,7 @@ count() {
 
 for step in "${background[@]}"; do
     starts[$step]=$(date +%s)
-    make -s "$step" >"${log_dir}/${step}.log" 2>&1 &
+    make -s "${background_make[@]}" "$step" >"${log_dir}/${step}.log" 2>&1 &
     pids[$step]=$!
 done
 
@@ -38,7 +42,7 @@ for step in "$@"; do
         continue
     fi
     start=$(date +%s)
-    make -s "$step" >"${log_dir}/${step}.log" 2>&1
+    make -s "${step_make[@]}" "$step" >"${log_dir}/${step}.log" 2>&1
     count "$step" $? "$start"
 done
 

@@ -3,7 +3,6 @@
 # ============================================================================
 
 import argparse
-import hashlib
 import json
 import os
 import re
@@ -11,10 +10,7 @@ import sys
 import time
 import tomllib
 
-
-def stop(reason):
-    print(f"ir_sum: FAIL {reason}")
-    sys.exit(1)
+from ir_common import digest, stop
 
 
 def load_report(path, level):
@@ -69,11 +65,6 @@ def analysed_power(report, path):
     if not isinstance(power, (int, float)) or power <= 0:
         stop(f"{path} has no power figure")
     return float(power)
-
-
-def digest(path):
-    with open(path, "rb") as handle:
-        return hashlib.sha256(handle.read()).hexdigest()
 
 
 # The configuration with its includes, later files winning

@@ -4,27 +4,14 @@
 
 import argparse
 import csv
-import hashlib
 import json
-import os
 import re
 import sys
 
+from ir_common import digest, stop
+
 RAILS = ("VDD", "VSS")
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
-
-
-def stop(reason):
-    print(f"ir_top: FAIL {reason}")
-    sys.exit(1)
-
-
-def digest(path):
-    try:
-        with open(path, "rb") as handle:
-            return hashlib.file_digest(handle, "sha256").hexdigest()
-    except OSError as error:
-        stop(f"cannot read {path}: {error}")
 
 
 # Worst drop of one rail per bank, on its M6 load pieces, and of the top's cells
