@@ -17,6 +17,17 @@ source constraints/acl_top.common.sdc
 set_input_delay {*}$core_launch -max 500.0 [get_ports scan_en]
 set_input_delay {*}$core_launch -min 0.0   [get_ports scan_en]
 
+# ----------------------------------------------------------------------------
+# Key input hold
+# ----------------------------------------------------------------------------
+
+# The flow's last hold figure on key_data into the key input register was
+# 15 ps and sign-off read -10.3 ps at TT once extracted (runs top_final_1
+# and top_signoff_2): the register's clock and the mean arrival that the
+# port delay follows move apart by about 25 ps from the estimate. The flow
+# repairs these inputs as if the parser's data could arrive 30 ps early.
+set_input_delay {*}$core_launch -min -30.0 $key_inputs
+
 # scan_en and the chain ends change only at the 10 ns shift period, or
 # between patterns with the clocks stopped, and both sign-off modes time
 # them at that period. Their paths get ten cycles of the capturing clock

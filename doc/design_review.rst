@@ -11,7 +11,11 @@ work began, by working concrete cases through it and recomputing its budgets.
 R1 to R8 are the faults that the review showed, each with its failing case,
 and the plan was fixed before the Caddo-ACL Specification was written. R9 to
 R12 are further cases of the same kind. A later change to the architecture is
-reviewed in the same way.
+reviewed in the same way. R13 to R16 come from the review of the changes
+made after the first full pass to GDS (latency 10 with the half merge
+stage, the control reset register, the outlines at RTL freeze, the wider top
+grid and the SRAM power for IR). For each of them the test or run was
+written first and run on the design as it stood.
 
 The findings are listed in the following table. The fix column gives the
 change now in the Caddo-ACL Specification or the Caddo-ACL Interface, or the
@@ -183,6 +187,42 @@ reason why there is none. The top testbench runs are those of
        a level is not kept, and rules that overlap and must keep an order are
        given different levels (Caddo-ACL Interface, section 5.3).
      - top ``+test=overlap``
+   * - R13
+     - A far bank (``u_bank0``, ``u_bank3``, ``u_bank4``, ``u_bank7``) took
+       ``clk`` from a chain of buffers at the port, ahead of the root delay of
+       the top's tree, so its key register and its half's broadcast register
+       shared only the port. With about 800 ps of insertion on each side at
+       SS, 5% OCV cost 70 to 85 ps that no stage budget held, and latency 10
+       left no stage to take it.
+     - high
+     - The tree's trunk to each half ends in a hub at the middle of the
+       half. The half's four banks hang on the hub through short chains, and
+       the top's registers of the half, the broadcast and merge registers
+       among them, hang on it behind a pad of buffers that balances them
+       against the bank registers (Caddo-ACL Specification, section 10.4). A
+       clock OCV line stands in each stage of the latency budget and in the
+       bank's port budgets (sections 12.4 and 12.4.1).
+     - ``make flat-timing`` at SS and FF in both modes, which records the
+       common clock path, the CRPR credit and the clock OCV of the worst
+       path across each bank edge. On the layouts of runs bank_final_2 and
+       top_final_1 (run flat_timing_3) the far banks shared only the ``clk``
+       port, took no CRPR credit and carried 101 to 108 ps of clock OCV at
+       SS, and the check failed with -39.5 ps of setup into the key register
+       of ``u_bank7`` and -26.5 ps of hold from ``u_bank5``.
+   * - R14
+     - The sign-off configuration added the specification's 2.0 and 0.8 mW to
+       each SRAM's own Liberty power, which is already about 2.8 mW at
+       1.0 GHz (1.345 pJ on each clock edge, and leakage). A bank counted
+       98.7 mW against about 51 mW, and every drop and margin of the grid was
+       sized at about 1.9 times the specified peak.
+     - medium
+     - No macro figure is added in the limits, and each SRAM counts at its
+       Liberty power, which is above the specified 2.0 and 0.8 mW, so the
+       drop is still judged at or above peak. The peak power and the current
+       per rail and per bump are restated at that power (Caddo-ACL
+       Specification, sections 11.3 and 12.6, and the Caddo-ACL Grid Note).
+     - the power and drop checks of both levels, ``make ir-top`` and
+       ``make ir-sum`` on the rebuilt levels
    * - R15
      - A core reset that reaches the core while a ``COMMAND`` write waits for
        its second status copy. The control logic enters reset one cycle after

@@ -1004,16 +1004,22 @@ the north row, which uses no M7 for signals.
 ``clk`` enters at the north centre and drops to the spine centre. The clock
 tree builder makes one tree for the top's registers and clock gates, with the
 clock wires estimated on M5, while the eight bank clock pins are held off it.
-Each bank's flops see ``clk`` at its pin plus the bank's own insertion delay
-(about 320 ps at SS, from the bank's views), so each bank pin is then hung on
-the tap of the built tree whose arrival, with a buffered wire to the pin,
-brings the bank's flops level with the top's registers. The far bank columns
-are about 700 um of wire from the root, so they take ``clk`` ahead of a short
-delay chain at the root of the top's tree, and the near ones hang on the tree
-itself. The bank pins sit at the middle of their spine edges, where the north
-and south banks of a column face each other. ``reg_clk`` enters at the west
-edge and has a tree of its own for the ``reg_clk`` flops at the west end of the
-spine.
+The tree splits at the spine centre into a west and an east trunk, each a
+chain of repeaters along the spine to a hub near the middle of its half.
+
+Each bank hangs on the hub of its half through a chain of BUFx12 at most
+100 um apart, along the spine to its clock pin at the middle of its spine
+edge. A bank's flops see ``clk`` at its pin plus the bank's own insertion
+delay (about 320 ps at SS, from the bank's views), so the top's registers of
+each half hang on the hub behind a pad of buffers that brings them level
+with the latest bank, and a bank that then leads its half gets delay buffers
+at the head of its chain. The clock gates' tree of the tables takes the pad
+of the west half. A bank and its half's broadcast and merge registers thus
+share the root and the whole trunk, and only the bank's chain and insertion
+and the top's pad and branches differ under OCV.
+
+``reg_clk`` enters at the west edge and has a tree of its own for the
+``reg_clk`` flops at the west end of the spine.
 
 11. Power grid
 ==============

@@ -105,4 +105,5 @@ export SLEW_MARGIN            = 30
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M6
 export PRE_GLOBAL_ROUTE_TCL   = $(BANK_FLOW)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(BANK_FLOW)/../common/grt_repair.tcl
 

@@ -71,7 +71,7 @@ export POST_FLOORPLAN_TCL     = $(TOP_FLOW)/scan_swap.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.60
-export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/scan_enable_hold.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/place_plan.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/../common/supply_connect.tcl
 
@@ -117,6 +117,7 @@ export ENABLE_RESISTANCE_AWARE = 1
 # repair that rebuffers after it at global route. Two nets that this repair
 # stretched still end over the limit (run top_grt_1).
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/port_buffers.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/../common/grt_repair.tcl
 export SLEW_MARGIN            = 20
 
 # ----------------------------------------------------------------------------

@@ -12,15 +12,13 @@ set dbu [$block getDbUnitsPerMicron]
 # Settings
 # ----------------------------------------------------------------------------
 
-# A bank clock runs from its tap to the bank pin through BUFx12 at most
-# bank_reach um apart, the first beside the tap, so that the tree net takes
-# no long wire. Such a chain took 0.62 ps/um at SS on the first tree. A
-# bank whose flops land more than balance_limit ps from the top's is hung
-# again with the delay of its own chain.
+# A bank clock runs from its hub to the bank pin through BUFx12 at most
+# bank_reach um apart, the first beside the hub, so that the hub net takes
+# no long wire. The register pads are BUFx4, and they stop once the bank
+# and top registers are within half of balance_limit ps at SS.
 set ::bank_buffer     [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set ::root_buffer     [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set ::bank_reach      100.0
-set chain_ps_per_um   0.62
 set ::balance_limit   15.0
 
 # ----------------------------------------------------------------------------
@@ -77,37 +75,6 @@ proc pin_arrival {name corner} {
   return [expr {[dict get $found clk $corner] * 1e12}]
 }
 
-# Nets of the free running tree, from the clk port through buffers up to
-# the clock gates and registers, each as {net driver points arrival}
-proc tree_taps {} {
-  set block [ord::get_db_block]
-  set found {}
-  set pending [list [list [$block findNet clk] clk]]
-  while {[llength $pending]} {
-    lassign [lindex $pending 0] net driver
-    set pending [lrange $pending 1 end]
-    set points {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend points [$inst getLocation]
-      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
-        continue
-      }
-      if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [$inst findITerm Y]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend pending [list [$output getNet] "[$inst getName]/Y"]
-      }
-    }
-    if {[llength $points]} {
-      lappend found [list $net $driver $points [pin_arrival $driver slow]]
-    }
-  }
-  return $found
-}
-
 # ----------------------------------------------------------------------------
 # Bank chains
 # ----------------------------------------------------------------------------
@@ -152,25 +119,6 @@ proc bank_pin_point {bank} {
   return [list $x $y]
 }
 
-# The tap whose arrival plus the chain delay comes closest to the wanted
-# arrival at the bank pin, as {net point driver}
-proc choose_tap {taps bank wanted ps_per_um} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set pin_point [bank_pin_point $bank]
-  set best ""
-  foreach tap $taps {
-    lassign $tap net driver points arrival
-    foreach point $points {
-      set estimate [expr {$arrival + $ps_per_um * [path_length $point $pin_point] / double($dbu)}]
-      set error [expr {abs($estimate - $wanted)}]
-      if {$best eq "" || $error < [lindex $best 3]} {
-        set best [list $net $point $driver $error]
-      }
-    }
-  }
-  return [lrange $best 0 2]
-}
-
 # Buffers from the tap to the bank pin, returned as their names
 proc hang_bank {bank tap_net tap_point} {
   set block [ord::get_db_block]
@@ -209,122 +157,387 @@ proc unhang_bank {bank names} {
   }
 }
 
-# Hangs every bank, reads back each chain's delay per um and hangs a bank
-# that missed the balance again with it, up to three times. Returns per
-# bank {net point driver names ps_per_um}.
-proc hang_banks {taps wanted rates} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set chains [dict create]
-  foreach bank $::bank_clock_pins {
-    lassign [choose_tap $taps $bank $wanted [dict get $rates $bank]] net point driver
-    dict set chains $bank [list $net $point $driver [hang_bank $bank $net $point] [dict get $rates $bank]]
-  }
-  estimate_parasitics -placement
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set missed 0
-    foreach bank $::bank_clock_pins {
-      lassign [dict get $chains $bank] net point driver names rate
-      set at_pin [pin_arrival "$bank/clk" slow]
-      set length [expr {[path_length $point [bank_pin_point $bank]] / double($dbu)}]
-      if {$length > 20.0} {
-        set rate [expr {max(0.1, ($at_pin - [pin_arrival $driver slow]) / $length)}]
-      }
-      if {abs($at_pin - $wanted) > $::balance_limit} {
-        unhang_bank $bank $names
-        lassign [choose_tap $taps $bank $wanted $rate] net point driver
-        set names [hang_bank $bank $net $point]
-        incr missed
-      }
-      dict set chains $bank [list $net $point $driver $names $rate]
+# ----------------------------------------------------------------------------
+# Half trunks
+# ----------------------------------------------------------------------------
+
+# The builder's tree splits into a west and an east half at its first level,
+# and each half runs as a chain of repeaters along the spine to the middle
+# of its half, where it branches out. The end of that chain is the hub of
+# the half. Each bank hangs on the hub of its half, so it shares the root
+# and the whole trunk with the broadcast and merge registers of its half,
+# and only the bank's own insertion and its short chain stand against the
+# top's branches under OCV. The far banks used to hang on the clk port,
+# sharing nothing with those registers (review finding R13).
+
+# Input pins on a net, as {iterm inst master}
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend loads $iterm
     }
-    estimate_parasitics -placement
-    if {!$missed} {
+  }
+  return $loads
+}
+
+# Output net of a repeater that drives one, or NULL
+proc repeater_output {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} {
+    return NULL
+  }
+  return [$output getNet]
+}
+
+# Follows a chain of single repeaters down to the first net that branches
+proc chain_end {net} {
+  while {1} {
+    set loads [net_loads $net]
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set next [repeater_output [lindex $loads 0]]
+    if {$next eq "NULL"} {
+      return $net
+    }
+    set net $next
+  }
+}
+
+proc net_driver_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  error "clock net [$net getName] has no driver"
+}
+
+# Mean x of the registers and clock gates below a clock net
+proc sink_mean_x {net} {
+  set sum 0.0
+  set count 0
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [net_loads $net] {
+      set next [repeater_output $iterm]
+      if {$next ne "NULL"} {
+        lappend pending $next
+        continue
+      }
+      set sum [expr {$sum + [lindex [[$iterm getInst] getLocation] 0]}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no register below clock net [$net getName]"
+  }
+  return [expr {$sum / $count}]
+}
+
+# The builder also puts the clock gates of the tables on a macro tree of
+# their own beside the register tree. The split is the first net, going
+# down from clk, whose two arms serve opposite halves. The nets above it
+# form the root path, and every other arm on that path (the gates' tree)
+# is padded with the halves.
+set centre_x [expr {round($::top(width) / 2 * $dbu)}]
+set split ""
+set parent [dict create]
+set pending [list [$block findNet clk]]
+while {$split eq "" && [llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set arms {}
+  foreach iterm [net_loads $net] {
+    set next [repeater_output $iterm]
+    if {$next ne "NULL"} {
+      lappend arms $next
+      dict set parent [$next getName] [list $net $iterm]
+    }
+  }
+  if {[llength $arms] == 2} {
+    set sides [lmap arm $arms {expr {[sink_mean_x $arm] < $centre_x ? "west" : "east"}}]
+    if {[lsort $sides] eq {east west}} {
+      set split $net
       break
     }
   }
-  return $chains
+  lappend pending {*}$arms
+}
+if {$split eq ""} {
+  error "no net of the clk tree splits into a west and an east half"
 }
 
-set arrival [top_arrival]
-puts [format "Top register arrival of clk before the banks: %.1f ps at SS, %.1f ps at FF" \
-  [dict get $arrival slow] [dict get $arrival fast]]
-set wanted [expr {[dict get $arrival slow] - [dict get $::insertion slow]}]
-puts [format "Bank clock pins wanted at %.1f ps at SS" $wanted]
-
-set rates [dict create]
-foreach bank $::bank_clock_pins {
-  dict set rates $bank $chain_ps_per_um
-}
-set chains [hang_banks [tree_taps] $wanted $rates]
-
-# ----------------------------------------------------------------------------
-# Delay ahead of the top's tree
-# ----------------------------------------------------------------------------
-
-# The far banks lie about 700 um of buffered wire from the root. When a bank
-# still lands late on its best tap, the top's tree is moved later by a chain
-# of buffers at its root, and every bank is hung again, ahead of or along
-# that chain.
-set needed 0.0
-foreach bank $::bank_clock_pins {
-  lassign [dict get $chains $bank] net point driver names rate
-  dict set rates $bank $rate
-  set needed [expr {max($needed, [pin_arrival "$bank/clk" slow] - $wanted)}]
-}
-
-if {$needed > $::balance_limit} {
-  foreach bank $::bank_clock_pins {
-    unhang_bank $bank [lindex [dict get $chains $bank] 3]
+set ::side_arms {}
+set net $split
+while {[dict exists $parent [$net getName]]} {
+  lassign [dict get $parent [$net getName]] above via
+  foreach iterm [net_loads $above] {
+    if {$iterm ne $via} {
+      lappend ::side_arms [list $above $iterm]
+    }
   }
-  set root_net [$block findNet clk]
-  set loads [$root_net getITerms]
-  lassign [[[lindex $loads 0] getInst] getLocation] root_x root_y
-  set before [dict get $arrival slow]
-  set per_buffer 24.0
-  set count 0
+  set net $above
+}
+
+set ::hubs [dict create]
+foreach iterm [net_loads $split] {
+  set hub [chain_end [repeater_output $iterm]]
+  set side [expr {[sink_mean_x $hub] < $centre_x ? "west" : "east"}]
+  dict set ::hubs $side $hub
+  lassign [net_driver_point $hub] x y
+  puts [format "Hub of the %s half: %s at (%.1f, %.1f)" $side [$hub getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts "Split at [$split getName], with [llength $::side_arms] other arms on the root path"
+
+proc bank_side {bank} {
+  set inst [[ord::get_db_block] findInst $bank]
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  return [expr {$x + $width / 2 < round($::top(width) / 2 * [[ord::get_db_block] getDbUnitsPerMicron]) ? "west" : "east"}]
+}
+
+# ----------------------------------------------------------------------------
+# Banks on the hubs
+# ----------------------------------------------------------------------------
+
+set chains [dict create]
+foreach bank $::bank_clock_pins {
+  set hub [dict get $::hubs [bank_side $bank]]
+  dict set chains $bank [list $hub [hang_bank $bank $hub [net_driver_point $hub]]]
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Register pads below the hubs
+# ----------------------------------------------------------------------------
+
+# A bank's registers lie its insertion delay behind its clock pin, so the
+# top's registers are moved later by a chain of buffers at each hub, on the
+# register side, until they meet the latest bank. The gates' tree takes the
+# pad of the west half, where its gates stand. Each half is padded on its
+# own mean, so the two halves stay balanced against each other, and every
+# bank that then leads the top gets delay buffers at the head of its chain.
+proc bank_flops {bank corner} {
+  return [expr {[pin_arrival "$bank/clk" $corner] + [dict get $::insertion $corner]}]
+}
+
+# Mean clock arrival in ps of the top's registers of each half, by the x of
+# the register, as a dict of side to mean
+proc half_means {corner} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set centre [expr {round($::top(width) / 2 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set sums [dict create west 0.0 east 0.0]
+  set counts [dict create west 0 east 0]
+  dict for {pin corners} $pins {
+    if {![dict exists $corners $corner]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] getName] eq $::top(bank_master)} {
+      continue
+    }
+    set side [expr {[lindex [$inst getLocation] 0] < $centre ? "west" : "east"}]
+    dict set sums $side [expr {[dict get $sums $side] + [dict get $corners $corner] * 1e12}]
+    dict incr counts $side
+  }
+  dict for {side count} $counts {
+    if {!$count} {
+      error "no register of the top in the $side half"
+    }
+  }
+  return [dict map {side sum} $sums { expr {$sum / [dict get $counts $side]} }]
+}
+
+# Pad points: each hub with its loads other than the bank chains, and each
+# other arm of the root path with the west half, as {side net loads}
+set pad_points {}
+dict for {side hub} $::hubs {
+  set loads {}
+  foreach iterm [net_loads $hub] {
+    if {![string match "u_bank*_clkbuf_*" [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  lappend pad_points [list $side $hub $loads]
+}
+foreach arm $::side_arms {
+  lassign $arm net iterm
+  lappend pad_points [list west $net [list $iterm]]
+}
+
+set ::pad_names 0
+proc insert_pad {net loads count} {
+  set block [ord::get_db_block]
+  set row [expr {round($::top(row_height) * [$block getDbUnitsPerMicron])}]
+  lassign [net_driver_point $net] x y
+  set previous $net
+  for {set i 0} {$i < $count} {incr i} {
+    set name "clk_pad_$::pad_names"
+    incr ::pad_names
+    set buffer [odb::dbInst_create $block $::root_buffer $name]
+    set pad_net [odb::dbNet_create $block "${name}_net"]
+    $pad_net setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $pad_net
+    $buffer setLocation $x [expr {$y - ($i % 4) * $row}]
+    $buffer setPlacementStatus PLACED
+    set previous $pad_net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  return $previous
+}
+
+set target 0.0
+foreach bank $::bank_clock_pins {
+  set target [expr {max($target, [bank_flops $bank slow])}]
+}
+set per_buffer 24.0
+for {set round 0} {$round < 4} {incr round} {
+  set means [half_means slow]
+  puts [format "Latest bank registers at %.1f ps at SS, top halves at %.1f ps (west) and %.1f ps (east)" \
+    $target [dict get $means west] [dict get $means east]]
+  set counts [dict map {side mean} $means { expr {int(floor(($target - $mean) / $per_buffer))} }]
+  if {[dict get $counts west] < 1 && [dict get $counts east] < 1} {
+    break
+  }
+  set next_points {}
+  foreach point $pad_points {
+    lassign $point side net loads
+    set count [dict get $counts $side]
+    if {$count >= 1} {
+      set net [insert_pad $net $loads $count]
+    }
+    lappend next_points [list $side $net $loads]
+  }
+  set pad_points $next_points
+  set after [half_means slow]
   set added 0.0
-  set row [expr {round($::top(row_height) * $dbu)}]
-  for {set round 0} {$round < 3 && $needed - $added > $::balance_limit / 2} {incr round} {
-    set more [expr {max(1, int(round(($needed - $added) / $per_buffer)))}]
-    set loads [$root_net getITerms]
-    set previous $root_net
-    for {set i 0} {$i < $more} {incr i} {
-      set buffer [odb::dbInst_create $block $::root_buffer "clk_root_delay_$count"]
-      set net [odb::dbNet_create $block "clk_root_delay_net_$count"]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation $root_x [expr {$root_y - ($count % 8) * $row}]
-      $buffer setPlacementStatus PLACED
-      set previous $net
-      incr count
+  set buffers 0
+  dict for {side count} $counts {
+    if {$count >= 1} {
+      set added [expr {$added + [dict get $after $side] - [dict get $means $side]}]
+      incr buffers $count
     }
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $previous
-    }
-    set arrival [top_arrival]
-    set added [expr {[dict get $arrival slow] - $before}]
-    set per_buffer [expr {max(5.0, $added / $count)}]
-    puts [format "Root delay of %d buffers adds %.1f ps at SS, of %.1f ps needed" $count $added $needed]
   }
-  set wanted [expr {[dict get $arrival slow] - [dict get $::insertion slow]}]
-  puts [format "Bank clock pins wanted at %.1f ps at SS" $wanted]
-  set chains [hang_banks [tree_taps] $wanted $rates]
+  set per_buffer [expr {max(5.0, $added / $buffers)}]
 }
+
+# Delay at the head of each chain for the banks that lead the top
+set means [half_means slow]
+foreach bank $::bank_clock_pins {
+  set side [bank_side $bank]
+  set lead [expr {[dict get $means $side] - [bank_flops $bank slow]}]
+  set count [expr {int(floor($lead / $per_buffer))}]
+  if {$count < 1} {
+    continue
+  }
+  lassign [dict get $chains $bank] hub names
+  set head [[$block findInst [lindex $names 0]] findITerm A]
+  insert_pad $hub [list $head] $count
+  puts [format "%s leads the top's %s half by %.1f ps at SS: %d delay buffers at its hub" $bank $side $lead $count]
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Stray registers on their own leaf buffer
+# ----------------------------------------------------------------------------
+
+# Two clock pins of the west half merge register saw 85.5 ps of clock slew
+# at TT (run top_signoff_2), on a leaf whose other registers stood far from
+# them. Each register more than stray_reach um from the median of its
+# leaf's registers gets a buffer of its own beside it, driven from the same
+# leaf net, so the long wire ends at one buffer input. The buffer adds about
+# 25 ps to its register, and the port registers must stay within 50 ps of
+# the mean arrival, so only registers beyond 60 um are split.
+set clock_nets {}
+set pending [list [$block findNet clk]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend clock_nets $net
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      set output [$inst findITerm Y]
+    } elseif {[string match ICG* $master]} {
+      set output [$inst findITerm GCLK]
+    } else {
+      continue
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend pending [$output getNet]
+    }
+  }
+}
+set stray_reach [expr {60 * $dbu}]
+set stray_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set split 0
+foreach net $clock_nets {
+  set registers {}
+  foreach iterm [net_loads $net] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] < 3} {
+    continue
+  }
+  set xs [lsort -integer [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 0}]]
+  set ys [lsort -integer [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 1}]]
+  set middle [expr {[llength $registers] / 2}]
+  set median_x [lindex $xs $middle]
+  set median_y [lindex $ys $middle]
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $median_x) + abs($y - $median_y) <= $stray_reach} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $stray_buffer "clkbuf_stray_$split"]
+    set stray_net [odb::dbNet_create $block "clknet_stray_$split"]
+    $stray_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $stray_net
+    [$buffer findITerm Y] connect $stray_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+}
+puts "Gave $split stray registers a clock buffer of their own"
+
+source [file join [file dirname [info script]] scan_order.tcl]
 
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-puts "Bank clocks, arrival at the pin plus the bank insertion, against the top registers"
-set arrival [top_arrival]
+puts "Bank clocks, arrival at the pin plus the bank insertion, against the top registers of its half"
+set half [dict create slow [half_means slow] fast [half_means fast]]
+foreach corner {slow fast} {
+  puts [format "Top halves at %s: %.1f ps west, %.1f ps east" $corner \
+    [dict get $half $corner west] [dict get $half $corner east]]
+}
 foreach bank $::bank_clock_pins {
-  lassign [dict get $chains $bank] net point driver names
+  lassign [dict get $chains $bank] net names
   set line [format "%-8s on %-28s %d buffers" $bank [$net getName] [llength $names]]
   foreach corner {slow fast} {
-    set flops [expr {[pin_arrival "$bank/clk" $corner] + [dict get $::insertion $corner]}]
-    append line [format "   %s %.1f ps (%+.1f)" $corner $flops [expr {$flops - [dict get $arrival $corner]}]]
+    set flops [bank_flops $bank $corner]
+    set mean [dict get $half $corner [bank_side $bank]]
+    append line [format "   %s %.1f ps (%+.1f)" $corner $flops [expr {$flops - $mean}]]
   }
   puts $line
 }

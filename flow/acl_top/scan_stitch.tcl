@@ -68,18 +68,6 @@ proc serpentine {flops column_width eastward} {
   return $ordered
 }
 
-# A chain must not end on the first stage of a synchronizer, whose output
-# may feed only the second stage, so such a flop is moved away from the end.
-proc end_off_synchronizer {flops} {
-  for {set i [expr {[llength $flops] - 1}]} {$i >= 0} {incr i -1} {
-    if {![regexp {u_sync\w*\.meta} [[lindex $flops $i] getName]]} {
-      set last [lindex $flops $i]
-      return [concat [lreplace $flops $i $i] [list $last]]
-    }
-  }
-  error "every flop of the chain is a synchronizer's first stage"
-}
-
 # Connects a scan input to the previous net of its chain. A tie cell that
 # held the input is removed once it drives nothing else.
 proc scan_link {previous iterm} {

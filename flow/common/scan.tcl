@@ -194,6 +194,18 @@ proc scan_stitch_chains {flops in_ports out_ports column_width {by_clock 0}} {
   return $lengths
 }
 
+# A chain must not end on the first stage of a synchronizer, whose output
+# may feed only the second stage, so such a flop is moved away from the end.
+proc end_off_synchronizer {flops} {
+  for {set i [expr {[llength $flops] - 1}]} {$i >= 0} {incr i -1} {
+    if {![regexp {u_sync\w*\.meta} [[lindex $flops $i] getName]]} {
+      set last [lindex $flops $i]
+      return [concat [lreplace $flops $i $i] [list $last]]
+    }
+  }
+  error "every flop of the chain is a synchronizer's first stage"
+}
+
 # Drives an output port from the chain's last QN in place of its tie cell,
 # through the port buffer when placement has added one, and removes the tie
 # cell once nothing else reads it.
