@@ -1064,22 +1064,32 @@ its pads. The grid note reports the drop against this bump map.
 
 Peak load is back-to-back random-key lookups while a move chain runs, in which
 all macros read or write in each cycle. The entry SRAM is enabled for a lookup
-only when the lookup hits, so the table below counts every lookup as a hit.
-The figures are estimates at the typical corner.
+only when the lookup hits, so the workload counts every lookup as a hit.
+
+The sign-off power and drop checks count each SRAM at its own Liberty power,
+about 2.82 mW at 1.0 GHz with an access in every cycle (1.345 pJ on each
+clock edge, and leakage). That is above the 2.0 mW of a ``fakeram_256x128``
+and the 0.8 mW of a ``fakeram7_128x64`` that the grid must carry, so every
+drop is judged at or above peak. The following table gives the peak power
+at that count, at the typical corner, from the power check of the bank's
+workload run on run bank_final_4 and of the top's on run top_signoff_2 with
+the macro figures taken out.
 
 ===============================  =============  =======  =============
 Item                             Count          Each     Total
 ===============================  =============  =======  =============
-``fakeram_256x128``              128            2.0 mW   256.0 mW
-``fakeram7_128x64``              8              0.8 mW   6.4 mW
-Logic of the banks and top       202,000 cells           about 118 mW
-Block at peak                                            about 380 mW
-Block at 1.25 times peak                                 about 475 mW
+``fakeram_256x128``              128            2.82 mW  361.4 mW
+``fakeram7_128x64``              8              2.83 mW  22.6 mW
+Logic of the banks               8 banks        18.2 mW  145.7 mW
+Logic of the top                 1                       about 14.5 mW
+Block at peak                                            about 544 mW
+Block at 1.25 times peak                                 about 680 mW
 ===============================  =============  =======  =============
 
-A bank draws 32.8 mW in its macros and, with the logic shared out by cell
-count, about 47 mW in all. At 0.70 V the block draws about 540 mA at peak, or
-about 0.8 W/mm2 over the strip. Each bank counts at the top with the power of
+A bank draws 66.2 mW, 48.0 mW of it in its macros. At 0.70 V the block draws
+about 780 mA at peak, or about 8.1 mA for each of the 96 bumps of a rail, and
+about 1.1 W/mm2 over the strip. At the specification's macro figures alone the
+block would draw about 424 mW. Each bank counts at the top with the power of
 its testbench's workload run, which is the bank's peak pattern (Caddo-ACL
 Design Review, R8).
 
@@ -1400,9 +1410,10 @@ because the two drops add. The limits files of the two levels hold these
 shares at peak power. At 0.70 V they are 5.6 mV and 11.2 mV. The grid note
 reports each rail at 1.25 times peak, where the shares are 1.0% and 2.0%.
 
-The bank gets the smaller share because its current of about 67 mA enters over
-M6 pins spread over its whole area, while the top carries about 540 mA from
-bumps 100 um apart for each rail through M9, M8 and M7.
+The bank gets the smaller share because its current of about 95 mA at peak
+enters over M6 pins spread over its whole area, while the top carries about
+780 mA from bumps 100 um apart for each rail through M9, M8 and M7 (section
+11.3, at the SRAMs' Liberty power).
 
 The strap pitches of each level are chosen by this rule. The bank's M5 and M6
 pitch is the widest that keeps the bank's drop within 0.8% at the power of its
