@@ -13,6 +13,27 @@ source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] constraints_reload.tcl]
 
 # ----------------------------------------------------------------------------
+# Word register fence off
+# ----------------------------------------------------------------------------
+
+# The fence of place_plan.tcl has placed the entry word register. Repair
+# buffers join no group, and one hold buffer beside it could not be
+# legalized (DPL-0036, run top_final_3), so the fence is taken off here and
+# the register keeps its place as an ordinary cell.
+set block [ord::get_db_block]
+set group [$block findGroup word_register]
+if {$group ne "NULL"} {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+set region [$block findRegion word_register]
+if {$region ne "NULL"} {
+  odb::dbRegion_destroy $region
+}
+
+# ----------------------------------------------------------------------------
 # Clock wire estimate
 # ----------------------------------------------------------------------------
 
@@ -27,8 +48,7 @@ set_wire_rc -clock -layer M5
 # The builder would put the eight banks on a macro tree of their own, which
 # knows nothing of the insertion delay inside each bank. Their clock pins
 # are taken off clk here and hung on the register tree once it is built
-# (cts_repair.tcl), at the tap that balances bank flops against top flops.
-set block [ord::get_db_block]
+# (cts_repair.tcl), on the hub of their half.
 set ::bank_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::top(bank_master)} {
