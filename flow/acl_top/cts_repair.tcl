@@ -521,8 +521,12 @@ puts "Gave $split stray registers a clock buffer of their own"
 
 source [file join [file dirname [info script]] scan_order.tcl]
 
+# Cells placed over a bank, such as hold buffers at the key inputs, need
+# the longer legalization reach of DETAIL_PLACEMENT_ARGS (config.mk) to
+# land in the spine (DPL-0036 on one hold buffer, run top_final_3). The
+# flow does not pass that setting to the tree step.
 global_connect
-detailed_placement
+detailed_placement -max_displacement {100 100}
 estimate_parasitics -placement
 
 puts "Bank clocks, arrival at the pin plus the bank insertion, against the top registers of its half"
@@ -563,7 +567,7 @@ report_worst_slack -min
 # ----------------------------------------------------------------------------
 
 repair_timing_helper
-detailed_placement
+detailed_placement -max_displacement {100 100}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
