@@ -48,4 +48,5 @@ top_place_4     acl_top    detailed place  -31.4      -53         -5.8       not
 bank_final_3    acl_bank   sign-off        +26.3      0           -2.0       0         0           4,559
 bank_final_4    acl_bank   sign-off (part) +20.3      0           +1.4       0         not run     5,042
 top_cts_2       acl_top    clock tree      -21.7 (p)  not read    +15.0 (p)  not run   not run     not read
+bank_final_5    acl_bank   sign-off        +19.0      0           +1.7       0         0           4,839
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========
