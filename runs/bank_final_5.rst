@@ -49,3 +49,14 @@ The drop is read at the SRAMs' own Liberty power, 66.2 mW for the bank,
 where bank_signoff_2 added the macro figures (98.7 mW). The nine port
 registers over the skew limit are the ``col_out`` registers, which the
 split of stray clock sinks gave a buffer of their own (run bank_final_4).
+
+Three attempts to keep the ``col_out`` registers off the split were made
+from the same placement, and each stopped at the clock tree's hold repair,
+which reached its buffer limit (RSZ-0060, about 12,100 buffers) while the
+worst hold slack stayed fixed at the input registers ``key_s0``
+(``key_s0[23]/D`` from its port and ``key_s0[4]/SI`` from ``scan_in[0]``):
+driving each split buffer from the net ahead of its leaf, leaving every
+register on a port on its leaf wire, and leaving only the registers that
+drive an output port on it. The cause of that stall was not found, so the
+split stays as in this run, and the skew miss stands in the pending list
+with its cause.
