@@ -13,24 +13,16 @@ source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] constraints_reload.tcl]
 
 # ----------------------------------------------------------------------------
-# Word register fence off
+# Word register freed
 # ----------------------------------------------------------------------------
 
-# The fence of place_plan.tcl has placed the entry word register. Repair
-# buffers join no group, and one hold buffer beside it could not be
-# legalized (DPL-0036, run top_final_3), so the fence is taken off here and
-# the register keeps its place as an ordinary cell.
+# place_plan.tcl held the entry word flops firm through placement. Repair
+# and legalization may move them from here on.
 set block [ord::get_db_block]
-set group [$block findGroup word_register]
-if {$group ne "NULL"} {
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
+foreach inst [$block getInsts] {
+  if {[regexp {^u_col_bus\.entry_word\\?\[} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
   }
-  odb::dbGroup_destroy $group
-}
-set region [$block findRegion word_register]
-if {$region ne "NULL"} {
-  odb::dbRegion_destroy $region
 }
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# place_plan.tcl    Word register fence and scan enable before placement
+# place_plan.tcl    Word register and scan enable before placement
 # ============================================================================
 
 source [file join [file dirname [info script]] geometry.tcl]
@@ -15,46 +15,51 @@ set dbu [$block getDbUnitsPerMicron]
 # or the staged rule word of the command unit at the west end. Placement
 # once pulled half of it 300 um west towards the staged word, and the read
 # word of the east banks then crossed 1,100 um in one cycle (-380 ps at the
-# clock tree, run top_cts_2). The register is fenced into a small box at the
-# spine centre, where the read words of both halves meet, for placement
-# only (cts_plan.tcl takes the fence off).
+# clock tree, run top_cts_2). Its flops are placed here in rows at the
+# spine centre, where the read words of both halves meet, and held firm
+# through placement, which then draws their logic to them. A fence did the
+# same in one run and made global placement diverge in the next
+# (GPL-0307), so the flops are placed directly. cts_plan.tcl frees them.
 set master [[ord::get_db] findMaster $::top(bank_master)]
 set bank_height [expr {double([$master getHeight]) / $dbu}]
-set spine_bottom [expr {$::top(south_margin) + $bank_height}]
-set spine_middle [expr {$spine_bottom + $::top(spine_height) / 2}]
-set fence_x      [expr {$::top(width) / 2 - 40.0}]
-set fence_width  24.0
-set fence_height 8.1
+set spine_middle [expr {$::top(south_margin) + $bank_height + $::top(spine_height) / 2}]
+set word_x [expr {$::top(width) / 2 - 40.0}]
+set per_row 10
 
-# The box edges sit on the site and row grid, or legalization leaves some
-# flops outside it (DPL-0008, with a box of 12 x 5.4 um off the grid).
-set row [lindex [$block getRows] 0]
-set site_width [[$row getSite] getWidth]
-set row_height [[$row getSite] getHeight]
-lassign [$row getOrigin] grid_x grid_y
-proc snap {value origin step} {
-  return [expr {$origin + round(double($value - $origin) / $step) * $step}]
-}
-set x0 [snap [expr {round($fence_x * $dbu)}] $grid_x $site_width]
-set x1 [snap [expr {round(($fence_x + $fence_width) * $dbu)}] $grid_x $site_width]
-set y0 [snap [expr {round(($spine_middle - $fence_height / 2) * $dbu)}] $grid_y $row_height]
-set y1 [snap [expr {round(($spine_middle + $fence_height / 2) * $dbu)}] $grid_y $row_height]
-
-set region [odb::dbRegion_create $block word_register]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region $x0 $y0 $x1 $y1
-set group [odb::dbGroup_create $region word_register]
-set fenced 0
+set flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_col_bus\.entry_word\\?\[} [$inst getName]]} {
-    $group addInst $inst
-    incr fenced
+    lappend flops $inst
   }
 }
-if {!$fenced} {
-  error "no register of u_col_bus.entry_word to fence"
+if {![llength $flops]} {
+  error "no register of u_col_bus.entry_word to place"
 }
-puts "Fenced $fenced entry word flops at x [format %.1f $fence_x] um on the spine"
+
+# Rows of the core that hold the spine middle and the next ones up
+set rows {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  if {$y >= round(($spine_middle - 1.0) * $dbu)} {
+    lappend rows [list $y $row]
+  }
+}
+set rows [lsort -integer -index 0 $rows]
+set site_width [[[lindex $rows 0 1] getSite] getWidth]
+
+set index 0
+foreach flop $flops {
+  lassign [lindex $rows [expr {$index / $per_row}]] y row
+  lassign [$row getOrigin] row_x row_y
+  set column [expr {$index % $per_row}]
+  set x [expr {round($word_x * $dbu) + $column * 2 * [[$flop getMaster] getWidth]}]
+  set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
+  $flop setOrient [$row getOrient]
+  $flop setLocation $x $y
+  $flop setPlacementStatus FIRM
+  incr index
+}
+puts [format "Placed %d entry word flops at x %.1f um on the spine" [llength $flops] $word_x]
 
 # ----------------------------------------------------------------------------
 # Scan enable
