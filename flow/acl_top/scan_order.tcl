@@ -115,14 +115,10 @@ for {set chain 0} {$chain < $::top(core_chains)} {incr chain} {
   }
   lassign [trace_chain $start "scan_out\[$chain\]"] flops port_side
 
-  # The port side must carry only the scan path, or moving it would take
-  # functional loads of the last flop along.
-  if {[string match *dbITerm* $port_side]} {
-    lassign [scan_loads [[[$port_side getInst] findITerm Y] getNet]] loads buffers
-    if {[llength $loads] != 1} {
-      error "the path to scan_out\[$chain\] also drives other loads"
-    }
-  }
+  # The last flop keeps its place, because the path from it to the scan
+  # output port can share repair buffers with its functional loads.
+  set last [lindex $flops end]
+  set flops [lrange $flops 0 end-1]
 
   set leaves [dict create]
   foreach flop $flops {
@@ -170,8 +166,8 @@ for {set chain 0} {$chain < $::top(core_chains)} {incr chain} {
     lappend order {*}$members
     set groups [lreplace $groups $best $best]
   }
-  set order [end_off_synchronizer $order]
-  if {[llength $order] != [llength $flops]} {
+  lappend order $last
+  if {[llength $order] != [llength $flops] + 1} {
     error "chain $chain lost flops while reordering"
   }
 
@@ -209,8 +205,6 @@ for {set chain 0} {$chain < $::top(core_chains)} {incr chain} {
     $si disconnect
     $si connect $net
   }
-  $port_side disconnect
-  $port_side connect $previous
   puts [format "Chain %d: %d flops of the top on %d clock leaves, %d repeaters on %.0f um from the bank" \
     $chain [llength $order] [dict size $leaves] $count [expr {$length / double($dbu)}]]
   incr reordered
