@@ -826,6 +826,13 @@ simulation expects it. No chain ends on a synchronizer's first stage. The four
 chains of a bank are balanced to within one flop, and their lengths follow
 from the first synthesis.
 
+At the top, each core chain keeps the flops given to it by location, but once
+the clock tree is built they are ordered again by the leaf of the tree that
+clocks them, the leaves in nearest-neighbour order from the bank's scan
+output, so that a hop joins flops of one leaf or of neighbouring leaves. The
+last flop of each chain keeps its place. The hop from a bank's scan output
+to the first flop of the top's share takes repeaters every 80 um.
+
 8.2 Clock gates
 ---------------
 
