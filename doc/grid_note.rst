@@ -22,13 +22,34 @@ bank   M1, M2  horizontal  0.018   0.54           rails on every row boundary, t
 bank   M5      vertical    0.12    5.93           pairs over the whole bank, meeting the macros' M4 pins
 bank   M5      vertical    0.12    47.44          two more pairs in each 14 um pin channel
 bank   M6      horizontal  0.288   10.8           pairs over the whole bank, the bank's supply pins
+bank   M6      horizontal  0.288   one pair       one more pair 3.5 um inside the north core edge
 top    M1, M2  horizontal  0.018   0.54           rails, as in the bank
 top    M5      vertical    0.12    3.6            pairs in the spine, channels and end margins
 top    M6      horizontal  0.288   5.4            pairs in the spine, channels and end margins
 top    M7      vertical    0.544   5.4            over the whole die, meeting the banks' M6 pins
-top    M8      horizontal  1.6     10.8           over the whole die
-top    M9      vertical    1.6     100            one strap under each bump column
+top    M8      horizontal  1.9     7.2            over the whole die
+top    M9      vertical    2.0     100            three straps under each bump column, 5.0 um apart
 =====  ======  ==========  ======  =============  =====================================================
+
+The grid is stacked by these vias, each array with its own cut pitch where
+the deck needs more room than the grid generator's default.
+
+==========  ==================  ===================================================
+Via         Cut pitch (um)      Where
+==========  ==================  ===================================================
+M1 to M2    default             every rail crossing
+M2 to M5    default             stacks on the M5 straps, in both levels
+M4 to M5    default             the macros' M4 supply pins under the bank's M5
+M5 to M6    0.064 x 0.322       every M5 and M6 crossing, in both levels
+M6 to M7    0.078               the top's own M6, and the banks' M6 pins
+M7 to M8    0.078               every crossing of the top
+M8 to M9    0.114               under the bump columns
+==========  ==================  ===================================================
+
+A bank's supply pins are its M6 straps, 13 pairs along its length. The top
+defines no M6 of its own over a bank, and its M7 straps, every 5.4 um, cross
+each bank pin and meet it through an M6 to M7 array, so a bank is fed at
+every crossing of its pins with the top's M7.
 
 No strap is removed for routing. Signals use M1 to M6 in the bank and M1 to
 M7 at the top, and M8 and M9 carry power only.
@@ -49,50 +70,43 @@ geometry by ``scripts/gen_bumps.py`` (``make acl_top-bumps``) into
 
 The limit of 3% at 1.25 times peak power is shared out as 0.8% inside the
 bank and 1.6% at the top, at peak power (Caddo-ACL Specification, section
-12.6). The bank's drop is the sign-off command's, at the power of the bank's
+12.6). Each SRAM counts at its own Liberty power, about 2.82 mW, which is
+above the specification's 2.0 and 0.8 mW, so the figures are at or above
+peak. They rest on the SRAMs' typical view and are estimates.
+
+The bank's drop is the sign-off command's, at the power of the bank's
 workload run. The sign-off analysis of the top draws each bank's power from
 one node at the bank's centre, tied to the centres of its M6 strap pins, so
-its figure (9.94% on ``VDD`` and 11.43% on ``VSS`` in run top_signoff_2)
-describes that model and not the grid. ``make ir-top`` stands in for it. It
-spreads each bank's current along the bank's M6 straps as the bank's own
-drop analysis draws it through its M5 to M6 vias, and feeds each rail at the
-points of the bump map (run top_ir_1). ``make ir-sum`` scales both figures to
-1.25 times that power and adds them. The figures below are estimates,
-because the SRAMs' power is the specification's figure added to their
-typical view, which puts each bank at 98.7 mW.
+its figure describes that model and not the grid. ``make ir-top`` stands in
+for it. It spreads each bank's current along the bank's M6 straps as the
+bank's own drop analysis draws it through its M5 to M6 vias, and feeds each
+rail at the points of the bump map (run top_ir_1). ``make ir-sum`` scales
+both figures to 1.25 times that power and adds them.
 
-======  ==================  ===================  ==================  ==================  ==========
-Rail    Bank, at 98.7 mW    Top, at 804 mW       Sum at peak         Sum at 1.25 peak    Margin
-======  ==================  ===================  ==================  ==================  ==========
-VDD     0.91%               2.18%                3.09%               3.86%               -0.86
-VSS     0.92%               2.27%                3.19%               3.99%               -0.99
-======  ==================  ===================  ==================  ==================  ==========
+The following table gives the figures of the latest runs of each level.
 
-The margin is in points of the supply against 3%. The bank figures are from
-run bank_signoff_2 and the top figures from ``make ir-top`` on run
-top_final_1, whose power is that of eight banks at 98.7 mW each, from their
-own workload runs, and about 15 mW of the top's cells. Neither level meets
-its share.
+======  ======================  ==========================================
+Rail    Bank, at 66.2 mW        Top
+======  ======================  ==========================================
+VDD     0.52% (3.66 mV)         2.18% on the old grid at 804 mW
+VSS     0.52% (3.67 mV)         2.27% on the old grid at 804 mW
+======  ======================  ==========================================
 
-The top's worst drop lies over the memory rows of ``u_bank3`` (``VDD``) and
-``u_bank4`` (``VSS``), midway between two bump rows and between two M9 straps
-of the rail. With M8 and its vias taken as ideal the drop fell to 0.57%, so
-M8, which carries the current up to 50 um from a rail's M9 strap to the M7
-straps over the memories, holds most of it. A build with M8 pairs of
-1.9 um every 7.2 um (0.56 of the present resistance) and 8 um M9 straps
-under the 20 um pads (run top_final_2) read 1.40% and 1.19%, and the sum
-2.89% and 2.64% against 3%, but the deck limits M9 to 2.0 um (rule
-M9.W.5, 32 markers), so that layout was dropped. With the wider M8, on which
-the deck found nothing in the windows it drew, and three 2.0 um M9 straps
-under each pad, 5.0 um apart, the placed top read 1.39% and 1.35% (run
-top_place_4), and the sum 2.88% and 2.84%. That grid is the next change to
-the top, once it has been routed and checked by the deck. M8 and M9 carry
-no signals, so routing loses no track.
+The bank figures are from run bank_final_5, within its share of 0.8%, with
+the worst point near a capture clock buffer of chunk 15 on VDD and a hold
+buffer of the logic strip on VSS. The north M6 pair moved the worst point
+off the north edge of the logic strip (0.91% and 0.92% in run
+bank_signoff_2, at the higher power of that run).
 
-The bank misses its share of 0.8%. Two extra M5 pairs in each pin channel
-moved its worst drop out of the channels (from 1.12% and 1.22% in run
-bank_signoff_1) to the north edge of the logic strip, which lies 9.4 um
-beyond the last M6 pair since the outline grew to 135 um. With one more M6
-pair at 131.2 um the bank read 0.63% and 0.64% (run bank_final_3), within
-its share. That pair is the next change to the bank grid, together with the
-top's.
+The top figures are from ``make ir-top`` on run top_final_1, on the grid
+before this round (1.6 um M8 every 10.8 um and one 1.6 um M9 strap a
+column), at 98.7 mW a bank from the added macro figures. Drop is linear in
+current, so at the present count of 66.2 mW a bank the same grid would read
+about 1.5%, which is an estimate and not a run. The top's worst drop lay
+over the memory rows of ``u_bank3`` (``VDD``) and ``u_bank4`` (``VSS``),
+midway between two bump rows and between two M9 straps of the rail, and M8
+held most of it. The grid now in the flow has M8 pairs of 1.9 um every
+7.2 um and three 2.0 um M9 straps under each bump column, 5.0 um apart
+(M9 may be at most 2.0 um wide, rule M9.W.5). Placed at the old power it
+read 1.39% and 1.35% (run top_place_4). Its routed figures, and the sum of
+both levels, come with run top_final_3.

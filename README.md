@@ -23,30 +23,34 @@ maps of the flow's own analysis stand beside them.
 
 ## Targets and results
 
-The sign-off figures come from runs `bank_signoff_2` (commit `cf54677`)
-and `top_signoff_2` (commit `19259be`), and the figures of the project's
-own checks from commit `ea162f9` on the same databases. The later runs
-`top_final_2`, `top_place_4` and `bank_final_3` tried grid and margin
-changes that are not in the flow yet, and are described under Status. All
-runs are recorded in [runs/](runs/runs.rst). Neither level is signed off.
+The bank's figures come from its full sign-off run on run `bank_final_5`
+(the bank flow of commit `58081a1`, record `c9e24e3`). The top's come from
+run `top_signoff_2` (commit `19259be`), the last full sign-off of the top,
+on the layout from before the changes of this round (the clock from hubs,
+the wider grid, the reordered scan chains and the RTL fixes of review
+findings R15 and R16). The top is being rebuilt on the new bank with them
+(run `top_final_3`), and its figures will replace these. All runs are
+recorded in [runs/](runs/runs.rst). Neither level is signed off.
 
 | Target (the specification's limit) | Measured | Run |
 |---|---|---|
-| Core clock 1.0 GHz at SS, bank | setup -12.1 ps at SS on 35 port paths; hold -15.6 ps at FF on 42 macro address inputs | `bank_signoff_2` ([excerpt](runs/bank_signoff_2.txt)) |
-| Core clock 1.0 GHz at SS, top | setup -14.1 ps at SS on 68 endpoints; hold -13.4 ps at SS, -10.3 ps at TT, -9.9 ps at FF; flat across the hierarchy, setup -39.5 ps into a bank's key register and hold -26.5 ps at SS from a bank output into the top | `top_signoff_2` ([excerpt](runs/top_signoff_2.txt)), `make flat-timing` (`flat_timing_2`) |
-| Register port 100 MHz, scan shift 100 MHz | constrained; the sdc check passes at both levels in both modes | `bank_signoff_2`, `top_signoff_2` |
-| Uncertainty 30/8 ps; key 450/400 ps; result 400 ps; register port 5 ns | in the constraints; sdc check passes | `bank_signoff_2`, `top_signoff_2` |
+| Core clock 1.0 GHz at SS, bank | setup +19.0 ps at SS; hold +1.7 ps at FF, +19.5 ps at TT, +38.2 ps at SS, both modes | `bank_final_5` ([excerpt](runs/bank_signoff_3.txt)) |
+| Core clock 1.0 GHz at SS, top | setup -14.1 ps at SS on 68 endpoints; hold -13.4 ps at SS, -10.3 ps at TT, -9.9 ps at FF; flat across the hierarchy, setup -39.5 ps into a far bank's key register and hold -26.5 ps at SS from a bank output into the top, with the far banks sharing only the clock port with the top's registers (101 to 108 ps of clock OCV) | `top_signoff_2` ([excerpt](runs/top_signoff_2.txt)), `make flat-timing` (`flat_timing_3`) |
+| Port-register skew at most 50 ps (the bank's limit) | 56.5 ps at SS on the 9 `col_out` registers, 49.9 ps at TT, 45.2 ps at FF | `bank_final_5` |
+| Register port 100 MHz, scan shift 100 MHz | constrained; the sdc check passes at both levels in both modes | `bank_final_5`, `top_signoff_2` |
+| Uncertainty 30/8 ps; key 450/400 ps; result 400 ps; register port 5 ns | in the constraints; sdc check passes | `bank_final_5`, `top_signoff_2` |
 | Key-to-result latency at most 10 cycles | 10 cycles (`bench_latency_cycles`) | top bench, workload run |
 | Seven lookups in eight cycles | 875 per 1,000 cycles | top bench, workload run |
-| Bank utilization 53% | 53.2% (cells and macros over the core; 53.6% with taps) | `bank_signoff_2`, `make check-targets` |
+| Bank utilization 53% | 54.6% (cells and macros over the core) | `bank_final_5` |
+| Outlines at RTL freeze (the specification's goals) | bank 51,300 um2 (380 x 135 um), top 486,640 um2 (1,580 x 308 um) | `bank_final_5`, `top_signoff_2` |
 | Channels between banks at most 12 um | 10 um | `top_final_1`, `make check-targets` |
-| Banks M1 to M6, top M1 to M7, M8 and M9 power only | both levels: no signal above their top layer, no router violation, DRC and LVS pass | `bank_signoff_2`, `top_signoff_2` |
-| SLVT at most 32% of cells | bank 5.6%, top 4.5% of standard cells | `make check-targets` |
-| Static IR drop within 3% at 1.25 times peak (0.8% bank, 1.6% top, at peak) | bank 0.91% on VDD and 0.92% on VSS at 98.7 mW; top 2.18% and 2.27% with each bank's current spread along its straps (the sign-off analysis, which draws a bank at one node, reads 9.94% and 11.43%); sum at 1.25 times peak 3.86% and 3.99% | `bank_signoff_2`, `make ir-top` and `make ir-sum` on `top_final_1`, `top_signoff_2` |
-| Cells, bank (estimate 23,500, limit 47,000) | 20,285 at synthesis, 30,950 standard cells routed without taps and fillers | `bank_signoff_2`, `make check-targets` |
-| Cells, top (estimate 14,000, limit 28,000) | 18,622 at synthesis (the eight banks not counted) | `top_final_1` |
-| SRAM macros | 136 (16 `fakeram_256x128` and 1 `fakeram7_128x64` in each bank) | `bank_final_2` |
-| Testbench, coverage, mutants | both levels pass; coverage bank 100%, top 98.8% of lines and 97.9% of branches; mutants bank 30/30 and 20/20, top 30/30 and 19/20 (the survivor changes no port, Caddo-ACL Specification, section 13.3) | CI `function-bank`, `function-top` (clean-clone run at commit `36e7fbb`) |
+| Banks M1 to M6, top M1 to M7, M8 and M9 power only | both levels: no signal above their top layer, no router violation, DRC and LVS pass | `bank_final_5`, `top_signoff_2` |
+| SLVT at most 32% of cells | bank 5.6%, top 4.5% of standard cells | `make check-targets` on `bank_final_2` and `top_final_1` |
+| Static IR drop within 3% at 1.25 times peak (0.8% bank, 1.6% top, at peak) | bank 0.52% on VDD and 0.52% on VSS at 66.2 mW (each SRAM at its Liberty power, 2.82 mW); top on the old grid 2.18% and 2.27% at the old count of 98.7 mW a bank, which scales to about 1.5% at the new power (an estimate, not a run) | `bank_final_5`, `make ir-top` on `top_final_1` |
+| Cells, bank (estimate 23,500) | 20,285 at synthesis | `bank_final_5` |
+| Cells, top (estimate 14,000) | 18,622 at synthesis (the eight banks not counted) | `top_final_1` |
+| SRAM macros | 136 (16 `fakeram_256x128` and 1 `fakeram7_128x64` in each bank) | `bank_final_5` |
+| Testbench, coverage, mutants | bank: bench, coverage (100% of lines and branches), mutants (all killed), gate-level simulation and equivalence pass; top: bench 16/16 and coverage pass on the RTL of this round | `bank_final_5`; top `make function-top` on commit `85ccbc2` |
 
 The SRAMs have a typical view only, so every figure on a path through them,
 and the power and drop figures, are estimates.
@@ -55,74 +59,49 @@ and the power and drop figures, are estimates.
 
 Closed: the interface and specification, the Murphi models of the move
 ordering, the Python reference model and its cases, the RTL of both levels
-(frozen, Caddo-ACL Specification, section 12.8), both testbenches with their
-workload, mutant and coverage checks, the constraints of both modes, and the
-flow of both levels to GDS, with a complete sign-off run of each level in
-both modes (`bank_signoff_2`, 23 checks pass; `top_signoff_2`, 23 checks
-pass, DRC and LVS among them). The project's own checks outside sign-off are
-written and run: the scan shift simulation through every chain (both levels
-pass), the four-state reset check, flat timing across the hierarchy, the
-layout and clock targets (utilization, channels and SLVT pass), the top's
-drop with the bank currents spread (`make ir-top`) and the summed drop
-(`make ir-sum`).
+(frozen, Caddo-ACL Specification, section 12.8, with the fixes of review
+findings R15 and R16 as its last changes), both testbenches with their
+workload, mutant and coverage checks, the constraints of both modes, the
+flow of both levels to GDS, and the hand-off views (`make views`, checked on
+copies of runs `bank_final_2` and `top_final_1`). The bank's full sign-off
+run passes 24 checks, DRC, LVS, equivalence, mutants, coverage and the drop
+among them. The project's own checks outside sign-off are written and run.
 
 Open, and not signed off (each miss stands in `signoff/pending` with its
 figure):
 
-- Bank (`bank_signoff_2`): setup -12.1 ps on port paths whose budgets count
-  from a mean clock arrival that moved after the clock tree; hold -15.6 ps
-  at FF on 42 macro address inputs, where the SRAM clock wires came out
-  slower after routing than estimated; 12 pins over the slew limit at SS and
-  46 at FF; port-register skew of 58.5 ps against 50 ps and clock pin slew of
-  119 ps at TT against 60 ps on four pins; and the drop of 0.91%/0.92%
-  against 0.8%, at the north edge of the logic strip beyond the last M6
-  pair. A run with a margin for each of these and an M6 pair at the north
-  edge (`bank_final_3`) routed clean and passes setup (+26.3 ps), slew, port
-  skew, the drop (0.63% and 0.64%), DRC and LVS, and leaves a hold miss of
-  2.0 ps at FF on five scan hops and the clock slew at chunk 13. Its
-  settings are not in the flow yet, because the top must be built again on
-  the new bank and both levels signed off together.
-- Top (`top_signoff_2` on `top_final_1`): setup -14.1 ps at SS on 68
-  endpoints and hold -13.4 ps at SS and -9.9 ps at FF after extraction; 19
-  pins over the slew limit; clock-pin slew of 85.5 ps at TT on two pins. The
-  levels check cannot pass while the bank does not.
+- Bank (`bank_final_5`): the skew of the nine `col_out` port registers is
+  56.5 ps at SS against 50 ps. The split that gives a stray clock sink a
+  buffer of its own, which cured the clock-pin slew of chunk 13 (128 ps at
+  TT before, 44 ps now), moved them. Three forms that kept them off the
+  split stalled the clock tree's hold repair (RSZ-0060), whose cause was not
+  found.
+- Top: its figures are those of `top_signoff_2` on the old layout, and the
+  layout no longer matches the RTL. The rebuild `top_final_3` carries the
+  clock from hubs (each half's banks on the end of the tree's trunk, with the
+  top's registers padded to them, review finding R13), the wider M8 and three
+  2.0 um M9 straps under each bump column, the scan chains reordered by clock
+  leaf, the entry word register at the spine centre, the slew repair after
+  global routing's timing repair, and a flow-only hold margin of 30 ps on the
+  key inputs. Its clock tree step left -33.6 ps of setup on the column bus
+  and +14.9 ps of hold on placement estimates (`top_cts_2` for the method).
 - Drop at the top: the sign-off analysis draws each bank's power from one
-  node at the bank's centre, which reads 9.94% and 11.43%. This is a fault of
-  the command's model for a block with long strap pins, and the pending row
-  starts with 'tool:'. `make ir-top` stands in and reads 2.18% and 2.27%
-  against 1.6% on `top_final_1`, most of it in M8 (`top_ir_1`), and the sum
-  of both levels at 1.25 times peak is 3.86% and 3.99% against 3%. A build
-  with wider M8 and 8 um M9 straps (`top_final_2`, commit `2b5bac8`) read
-  1.40% and 1.19% and a sum of 2.89% and 2.64%, but the deck limits M9 to
-  2.0 um (rule M9.W.5, `top_signoff_3`), so it was dropped. With the wider
-  M8 and three 2.0 um M9 straps under each pad, the placed top reads 1.39%
-  and 1.35% (`top_place_4`). That grid is not yet in the flow, because it has
-  not been routed or checked by the deck.
-- The locked sign-off limits add the specification's 2.0 and 0.8 mW to each
-  SRAM's own Liberty power (2.8 mW in the workload), so a bank counts
-  98.7 mW in the power and drop checks where the specification's SRAM
-  figures give about 51 mW. The figures above are at the higher power.
-- Flat timing across the hierarchy (`make flat-timing`, `flat_timing_2`)
-  finds -39.5 ps of setup at SS into the key register of `u_bank7`, where
-  the bank part of the key net has 44 ps of wire, -26.5 ps of hold at SS from
-  `hit_index` of `u_bank5` into the merge register, and the bank's own FF
-  hold miss at its SRAM address inputs. Its earlier hold figure of -79.2 ps
-  came from the nets across the bank edges, which carried no parasitics.
-- The ECO stage of the bank (`bank_eco_1`) failed, because the extraction in
-  its session rewrote every routed wire and the router then took every net.
-  The top's ECO stage (`flow/acl_top/eco.tcl`, `make acl_top-eco`) extracts
-  in a session of its own, clears the guides of nets that keep their wires,
-  and routes only the 721 touched nets. Its last round on `top_final_1` was
-  stopped at 27 M2 shorts between new and kept wires (`top_eco_1`), so
-  `make signoff` runs no ECO.
+  node at the bank's centre (pending row starting with 'tool:'), and
+  `make ir-top` stands in.
+- Flat timing across the hierarchy (`flat_timing_3`, on the old layout) finds
+  -39.5 ps of setup into the key register of `u_bank7` and -26.5 ps of hold
+  into the west merge register, which the clock from hubs addresses; the
+  check has not been run on the rebuilt top.
+- ECO: the stage of each level (`make acl_bank-eco`, `make acl_top-eco`) is
+  being reworked to route only the touched nets without shorts against kept
+  wires. `make signoff` runs no ECO.
 - The full-table run of the top bench (about 4.5 million cycles) is outside
   the sign-off run list because of its length and passes through
-  `make sim-full`, so the sign-off runs do not cover the FULL rejection.
-- A clean-clone run of `.ci/run` took about 25 minutes on a loaded machine
-  (all 12 steps passed at commit `36e7fbb`), against an aim of 20. The top's
-  mutant check takes all of it (1,491 s) and now runs beside the other
-  steps. The top bench's runs take about 51 s under load, over the 40 s that
-  the sign-off command asks for.
+  `make sim-full`.
+- CI gives the top's mutant check 13 threads and every other step 2, which
+  should bring a clean-clone run near 20 minutes (an estimate from the last
+  run's logs); the top bench's runs take about 44 s, over the 40 s that the
+  sign-off command asks for.
 
 ## Using the repository
 
@@ -202,3 +181,5 @@ Python 3 and, for `make model` only, rumur. Only SIGNOFF PASS from
   fixes and the tests that cover them.
 - [Grid note](doc/grid_note.rst): strap layers and pitches, bump assignment
   and the drop of each rail at 1.25 times peak.
+- [Integration notes](doc/integration.rst): outline, pins, clocks, budgets,
+  resets, scan, supplies and views for the chip team.
