@@ -2,6 +2,8 @@
 # cts_repair.tcl    SRAM clocks on the built tree, then timing repair
 # ============================================================================
 
+source [file join [file dirname [info script]] .. common clock_tree.tcl]
+
 set block [ord::get_db_block]
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
@@ -68,30 +70,8 @@ if {![llength $taps]} {
 # middle of its registers is moved there, with the builder's dummy loads.
 set dbu [$block getDbUnitsPerMicron]
 set leaf_reach [expr {10 * $dbu}]
-set pending [list [$block findNet clk]]
-set clock_nets {}
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  lappend clock_nets $net
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|CKINV)} $master]} {
-      set output [$inst findITerm Y]
-    } elseif {[string match ICG* $master]} {
-      set output [$inst findITerm GCLK]
-    } else {
-      continue
-    }
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend pending [$output getNet]
-    }
-  }
-}
+set clock_nets [clock_tree_nets [$block findNet clk]]
+
 # ----------------------------------------------------------------------------
 # Stray registers on their own leaf buffer
 # ----------------------------------------------------------------------------
@@ -99,45 +79,10 @@ while {[llength $pending]} {
 # The placer leaves a few registers far from the rest of their gated group,
 # and the builder hangs them on a leaf beside the group. A capture register
 # of chunk 13 stood 95 um from its leaf buffer and saw 128 ps of clock slew
-# at TT (run bank_final_3). Each register more than stray_reach um from the
+# at TT (run bank_final_3). Each register more than 25 um from the
 # median of its leaf's registers gets a buffer of its own beside it, driven
 # from the same leaf net, so the long wire ends at one buffer input.
-set stray_reach [expr {25 * $dbu}]
-set stray_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set split 0
-foreach net $clock_nets {
-  set registers {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
-      lappend registers $iterm
-    }
-  }
-  if {[llength $registers] < 3} {
-    continue
-  }
-  set xs [lsort -integer [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 0}]]
-  set ys [lsort -integer [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 1}]]
-  set middle [expr {[llength $registers] / 2}]
-  set median_x [lindex $xs $middle]
-  set median_y [lindex $ys $middle]
-  foreach iterm $registers {
-    lassign [[$iterm getInst] getLocation] x y
-    if {abs($x - $median_x) + abs($y - $median_y) <= $stray_reach} {
-      continue
-    }
-    set buffer [odb::dbInst_create $block $stray_buffer "clkbuf_stray_$split"]
-    set stray_net [odb::dbNet_create $block "clknet_stray_$split"]
-    $stray_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    $iterm disconnect
-    $iterm connect $stray_net
-    [$buffer findITerm Y] connect $stray_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr split
-  }
-}
+set split [split_stray_sinks $clock_nets 25.0]
 puts "Gave $split stray registers a clock buffer of their own"
 
 set moved 0

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] geometry.tcl]
+source [file join [file dirname [info script]] .. common clock_tree.tcl]
 source /opt/signoff/sdc.tcl
 
 set block [ord::get_db_block]
@@ -456,67 +457,12 @@ estimate_parasitics -placement
 
 # Two clock pins of the west half merge register saw 85.5 ps of clock slew
 # at TT (run top_signoff_2), on a leaf whose other registers stood far from
-# them. Each register more than stray_reach um from the median of its
+# them. Each register more than 60 um from the median of its
 # leaf's registers gets a buffer of its own beside it, driven from the same
 # leaf net, so the long wire ends at one buffer input. The buffer adds about
 # 25 ps to its register, and the port registers must stay within 50 ps of
 # the mean arrival, so only registers beyond 60 um are split.
-set clock_nets {}
-set pending [list [$block findNet clk]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  lappend clock_nets $net
-  foreach iterm [net_loads $net] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)} $master]} {
-      set output [$inst findITerm Y]
-    } elseif {[string match ICG* $master]} {
-      set output [$inst findITerm GCLK]
-    } else {
-      continue
-    }
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend pending [$output getNet]
-    }
-  }
-}
-set stray_reach [expr {60 * $dbu}]
-set stray_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-set split 0
-foreach net $clock_nets {
-  set registers {}
-  foreach iterm [net_loads $net] {
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend registers $iterm
-    }
-  }
-  if {[llength $registers] < 3} {
-    continue
-  }
-  set xs [lsort -integer [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 0}]]
-  set ys [lsort -integer [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 1}]]
-  set middle [expr {[llength $registers] / 2}]
-  set median_x [lindex $xs $middle]
-  set median_y [lindex $ys $middle]
-  foreach iterm $registers {
-    lassign [[$iterm getInst] getLocation] x y
-    if {abs($x - $median_x) + abs($y - $median_y) <= $stray_reach} {
-      continue
-    }
-    set buffer [odb::dbInst_create $block $stray_buffer "clkbuf_stray_$split"]
-    set stray_net [odb::dbNet_create $block "clknet_stray_$split"]
-    $stray_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    $iterm disconnect
-    $iterm connect $stray_net
-    [$buffer findITerm Y] connect $stray_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr split
-  }
-}
+set split [split_stray_sinks [clock_tree_nets [$block findNet clk]] 60.0]
 puts "Gave $split stray registers a clock buffer of their own"
 
 source [file join [file dirname [info script]] scan_order.tcl]
