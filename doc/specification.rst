@@ -1734,3 +1734,17 @@ A simulation that ran the top and the mutated top side by side on the same
 inputs through all twelve runs of the top testbench, from all-zero and
 all-one start values, found no difference at any port, while the mutant made
 between 512 and 44,544 extra row reads of bank 6 in each run.
+
+A second survivor came with the delay line of the control reset (number 23
+of the whole draw, on the RTL of commit ``57e6c0e``): stage 34 of
+``u_reset.control_delay`` inverted. In a core reset the stages behind it
+then fall about 6 cycles after ``rst_n`` instead of 40, and rise again once
+stage 34 has cleared, while the core is still in reset. The control logic
+is thus reset too early, which reopens the window of review finding R15,
+and no run of the bench tells it from the fixed design, because a write
+acknowledged at the first or second ``reg_clk`` edge after the fall reads
+``COUNT`` 0 after the reset either way. It is not equivalent. The test that
+would catch it reads ``STATUS`` during the reset and fails on ``RESET``
+shown earlier than the control logic may enter reset, which needs a lower
+bound for that moment in the Caddo-ACL Interface, section 6, next to its
+upper bound of 43 cycles. That test is not yet written.
