@@ -51,7 +51,7 @@ stopped there, so it has no sign-off figures yet. All runs are recorded in
 | Cells, bank (estimate 23,500) | 20,285 at synthesis | `bank_final_5` |
 | Cells, top (estimate 14,000) | 18,622 at synthesis (the eight banks not counted) | `top_final_1` |
 | SRAM macros | 136 (16 `fakeram_256x128` and 1 `fakeram7_128x64` in each bank) | `bank_final_5` |
-| Testbench, coverage, mutants | bank: bench, coverage (100% of lines and branches), mutants (all killed), gate-level simulation and equivalence pass; top: bench 16/16 and coverage pass on the RTL of this round | `bank_final_5`; top `make function-top` on commit `85ccbc2` |
+| Testbench, coverage, mutants | bank: bench, coverage (100% of lines and branches), mutants (all killed), gate-level simulation and equivalence pass; top, on the RTL of this round: bench 16/16, coverage 98.8% of lines and 97.9% of branches, mutants 29 of 30 and 19 of 20 caught (survivors 23 and 99, Caddo-ACL Specification, section 13.3) | `bank_final_5`; top: clean-clone CI run at commit `602884c` |
 
 The SRAMs have a typical view only, so every figure on a path through them,
 and the power and drop figures, are estimates.
@@ -103,10 +103,15 @@ figure):
 - The full-table run of the top bench (about 4.5 million cycles) is outside
   the sign-off run list because of its length and passes through
   `make sim-full`.
-- CI gives the top's mutant check 13 threads and every other step 2, which
-  should bring a clean-clone run near 20 minutes (an estimate from the last
-  run's logs); the top bench's runs take about 44 s, over the 40 s that the
-  sign-off command asks for.
+- CI gives the top's mutant check 13 threads and every other step 2. A
+  clean-clone run at commit `602884c` passed all 12 steps in about 28
+  minutes while a top build ran beside it (the mutant check 1,546 s); the
+  estimate for an idle machine is about 20 minutes. The top bench's runs
+  take 44 to 53 s, over the 40 s that the sign-off command asks for.
+- Survivor 23 of the top's mutant draw inverts one stage of the control
+  reset's delay line and is not equivalent; the test that would catch it is
+  described in the Caddo-ACL Specification, section 13.3, and not yet
+  written.
 
 ## Using the repository
 
