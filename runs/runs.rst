@@ -49,5 +49,5 @@ bank_final_3    acl_bank   sign-off        +26.3      0           -2.0       0  
 bank_final_4    acl_bank   sign-off (part) +20.3      0           +1.4       0         not run     5,042
 top_cts_2       acl_top    clock tree      -21.7 (p)  not read    +15.0 (p)  not run   not run     not read
 bank_final_5    acl_bank   sign-off        +19.0      0           +1.7       0         0           4,839
-top_final_3     acl_top    global route    +0.27 (p)  0           +11.4 (p)  not read  not run     not read
+top_final_3     acl_top    global route    +0.27      0           -12.7      0         not run     4,362
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========

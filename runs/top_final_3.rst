@@ -43,8 +43,15 @@ placement estimates::
 
 Global routing's repair took 265 slew violations and brought setup to
 +0.27 ps (365 endpoints repaired, 93 cells resized, 32 buffers added). Its
-hold repair of 194 endpoints then advanced slowly, at +11.4 ps against the
-flow's margin of 15 ps after 100 iterations, while the machine also ran a
-clean-clone CI run. The session ended there, so the run has no routed
+hold repair of 194 endpoints reached the flow's margin of 15 ps with 77
+buffers, slowly, while the machine also ran a clean-clone CI run, and the
+last slew repair of the stage found 4 more violations and added 6 buffers.
+The stage's closing figures, on global-route parasitics::
+
+    worst slack max 0.27
+    worst slack min -12.68
+
+The endpoint of that hold figure was not read. Detailed routing started
+with 12 threads and was stopped in its first pass, so the run has no routed
 database, no extraction and no sign-off figures. The entry word flops stood
 at x = 750 to 774 um on the spine after placement, as planned.

@@ -29,8 +29,8 @@ run `top_signoff_2` (commit `19259be`), the last full sign-off of the top,
 on the layout from before the changes of this round (the clock from hubs,
 the wider grid, the reordered scan chains and the RTL fixes of review
 findings R15 and R16). The rebuild of the top on the new bank with them
-(run `top_final_3`) reached the hold repair of global routing and was
-stopped there, so it has no sign-off figures yet. All runs are recorded in
+(run `top_final_3`) passed global routing and was stopped in detailed
+routing, so it has no sign-off figures yet. All runs are recorded in
 [runs/](runs/runs.rst). Neither level is signed off.
 
 | Target (the specification's limit) | Measured | Run |
@@ -86,10 +86,10 @@ figure):
   global routing's timing repair, and a flow-only hold margin of 30 ps on the
   key inputs. Its clock tree step left -33.6 ps of setup on the column bus
   and +14.9 ps of hold on placement estimates (`top_cts_2` for the method),
-  and global routing's repair brought setup to +0.27 ps, when the run was
-  stopped in its hold repair (+11.4 ps against the flow's 15 ps margin). The
-  next build routes it, runs `make signoff` on both levels and restates the
-  top's figures and pending rows.
+  and global routing ended at +0.27 ps of setup and -12.7 ps of hold on its
+  own parasitics; the run was stopped in detailed routing. The next build
+  routes it, runs `make signoff` on both levels and restates the top's
+  figures and pending rows.
 - Drop at the top: the sign-off analysis draws each bank's power from one
   node at the bank's centre (pending row starting with 'tool:'), and
   `make ir-top` stands in.
