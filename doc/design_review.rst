@@ -208,7 +208,10 @@ reason why there is none. The top testbench runs are those of
        top_final_1 (run flat_timing_3) the far banks shared only the ``clk``
        port, took no CRPR credit and carried 101 to 108 ps of clock OCV at
        SS, and the check failed with -39.5 ps of setup into the key register
-       of ``u_bank7`` and -26.5 ps of hold from ``u_bank5``.
+       of ``u_bank7`` and -26.5 ps of hold from ``u_bank5``. The check has
+       not yet run on a routed top with the hubs. At the clock tree of run
+       top_final_3 every bank hangs on its half's hub, within 24 ps of its
+       half's registers at SS.
    * - R14
      - The sign-off configuration added the specification's 2.0 and 0.8 mW to
        each SRAM's own Liberty power, which is already about 2.8 mW at

@@ -92,7 +92,8 @@ VDD     0.52% (3.66 mV)         2.18% on the old grid at 804 mW
 VSS     0.52% (3.67 mV)         2.27% on the old grid at 804 mW
 ======  ======================  ==========================================
 
-The bank figures are from run bank_final_5, within its share of 0.8%, with
+The bank figures are from run bank_final_5, within its share of 0.8% (0.65%
+at 1.25 times that power), with
 the worst point near a capture clock buffer of chunk 15 on VDD and a hold
 buffer of the logic strip on VSS. The north M6 pair moved the worst point
 off the north edge of the logic strip (0.91% and 0.92% in run
