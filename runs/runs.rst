@@ -46,7 +46,7 @@ top_final_2     acl_top    GDS, dropped    -11.9      -188        -17.4      0  
 top_signoff_3   acl_top    sign-off        -11.9      -188        -9.3       0         32          4,598
 top_place_4     acl_top    detailed place  -31.4      -53         -5.8       not run   not run     3,875
 bank_final_3    acl_bank   sign-off        +26.3      0           -2.0       0         0           4,559
-bank_final_4    acl_bank   sign-off (part) +20.3      0           +1.4       0         not run     5,042
+bank_final_4    acl_bank   timing checks   +20.3      0           +1.4       0         not run     5,042
 top_cts_2       acl_top    clock tree      -21.7 (p)  not read    +15.0 (p)  not run   not run     not read
 bank_final_5    acl_bank   sign-off        +19.0      0           +1.7       0         0           4,839
 top_final_3     acl_top    global route    +0.27      0           -12.7      0         not run     4,362
