@@ -64,7 +64,9 @@ ordering, the Python reference model and its cases, the RTL of both levels
 findings R15 and R16 as its last changes), both testbenches with their
 workload, mutant and coverage checks, the constraints of both modes, the
 flow of both levels to GDS, and the hand-off views (`make views`, checked on
-copies of runs `bank_final_2` and `top_final_1`). The bank's full sign-off
+copies of runs `bank_final_2` and `top_final_1`, and `make acl_bank-handoff`
+on `bank_final_5`, whose read-back timing gives the sign-off run's +19.0 ps
+of setup and +38.2 ps of hold at SS). The bank's full sign-off
 run passes 24 checks, DRC, LVS, equivalence, mutants, coverage and the drop
 among them. The project's own checks outside sign-off are written and run.
 
