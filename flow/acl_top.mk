@@ -28,27 +28,32 @@ acl_top-clean-cts:
 
 # Repairs slew, setup and hold on the extracted layout of a copy of the
 # routed top in the variant eco (flow/acl_top/eco.tcl), routes the touched
-# nets again, then fills, reports and streams it as ORFS does, and links the
-# results of the variant. The flow has no typical corner, so hold is repaired
-# with 10 ps to spare at the slow and fast ones.
+# nets again, then fills, reports and streams it as ORFS does.
+# TOP_ECO_SOURCE names the folder of the routed database and TOP_ECO_WORK the
+# work folder, and the results of the variant are linked only in
+# build/acl_top. The flow has no typical corner, so hold is repaired with
+# 10 ps to spare at the slow and fast ones.
+TOP_ECO_SOURCE       ?= $(call flow_results,acl_top)
+TOP_ECO_WORK         ?= build/acl_top
 TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_HOLD_MARGIN  ?= 10
 TOP_ECO_SLEW_MARGIN  ?= 20
-top_eco_results       = build/acl_top/results/asap7/acl_top/eco
+top_eco_results       = $(TOP_ECO_WORK)/results/asap7/acl_top/eco
+top_eco_make          = $(call flow_make,acl_top,eco) WORK_HOME=$(abspath $(TOP_ECO_WORK))
 
 .PHONY: acl_top-eco
 acl_top-eco: FLOW_DONT_USE += BUFx16f_ASAP7* BUFx24_ASAP7*
 acl_top-eco:
-	test -s $(call flow_results,acl_top)/5_route.odb
-	rm -rf $(top_eco_results) build/acl_top/logs/asap7/acl_top/eco build/acl_top/reports/asap7/acl_top/eco
+	test -s $(TOP_ECO_SOURCE)/5_route.odb
+	rm -rf $(top_eco_results) $(TOP_ECO_WORK)/logs/asap7/acl_top/eco $(TOP_ECO_WORK)/reports/asap7/acl_top/eco
 	mkdir -p $(top_eco_results)
-	cp $(call flow_results,acl_top)/5_route.odb $(call flow_results,acl_top)/5_route.sdc $(top_eco_results)/
-	$(call flow_make,acl_top,eco) RUN_SCRIPT=$(CURDIR)/flow/acl_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	cp $(TOP_ECO_SOURCE)/5_route.odb $(TOP_ECO_SOURCE)/5_route.sdc $(top_eco_results)/
+	$(top_eco_make) RUN_SCRIPT=$(CURDIR)/flow/acl_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) run
-	grep -q "^ECO: done" build/acl_top/logs/asap7/acl_top/eco/5_4_eco.log
-	$(call flow_make,acl_top,eco) do-finish do-gds
-	$(call flow_link,acl_top,eco)
+	grep -q "^ECO: done" $(TOP_ECO_WORK)/logs/asap7/acl_top/eco/5_4_eco.log
+	$(top_eco_make) do-finish do-gds
+	$(if $(filter build/acl_top,$(TOP_ECO_WORK)),$(call flow_link,acl_top,eco))
 
 # ----------------------------------------------------------------------------
 # Bump map

@@ -62,26 +62,33 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
 # ECO on the routed bank
 # ----------------------------------------------------------------------------
 
-# Repairs slew and hold on the extracted layout of a copy of the routed bank
-# in the variant eco (flow/acl_bank/eco.tcl), then fills, reports and
-# streams it as ORFS does, and links the results of the variant.
+# Repairs slew, setup and hold on the extracted layout of a copy of the
+# routed bank in the variant eco (flow/acl_bank/eco.tcl), routes the touched
+# nets again, then fills, reports and streams it as ORFS does. ECO_SOURCE
+# names the folder of the routed database and ECO_WORK the work folder, and
+# the results of the variant are linked only in build/acl_bank.
 # The routed database carries the flow's constraints, which already give
 # the SRAM clock pins 25 ps more hold uncertainty than sign-off.
-ECO_HOLD_MARGIN ?= 0
-ECO_SLEW_MARGIN ?= 20
-eco_results      = build/acl_bank/results/asap7/acl_bank/eco
+ECO_SOURCE       ?= $(call flow_results,acl_bank)
+ECO_WORK         ?= build/acl_bank
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN  ?= 0
+ECO_SLEW_MARGIN  ?= 20
+eco_results       = $(ECO_WORK)/results/asap7/acl_bank/eco
+eco_make          = $(call flow_make,acl_bank,eco) WORK_HOME=$(abspath $(ECO_WORK))
 
 .PHONY: acl_bank-eco
 acl_bank-eco:
-	test -s $(call flow_results,acl_bank)/5_route.odb
-	rm -rf $(eco_results) build/acl_bank/logs/asap7/acl_bank/eco build/acl_bank/reports/asap7/acl_bank/eco
+	test -s $(ECO_SOURCE)/5_route.odb
+	rm -rf $(eco_results) $(ECO_WORK)/logs/asap7/acl_bank/eco $(ECO_WORK)/reports/asap7/acl_bank/eco
 	mkdir -p $(eco_results)
-	cp $(call flow_results,acl_bank)/5_route.odb $(call flow_results,acl_bank)/5_route.sdc $(eco_results)/
-	$(call flow_make,acl_bank,eco) RUN_SCRIPT=$(CURDIR)/flow/acl_bank/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) run
-	grep -q "^ECO: done" build/acl_bank/logs/asap7/acl_bank/eco/5_4_eco.log
-	$(call flow_make,acl_bank,eco) do-finish do-gds
-	$(call flow_link,acl_bank,eco)
+	cp $(ECO_SOURCE)/5_route.odb $(ECO_SOURCE)/5_route.sdc $(eco_results)/
+	$(eco_make) RUN_SCRIPT=$(CURDIR)/flow/acl_bank/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) run
+	grep -q "^ECO: done" $(ECO_WORK)/logs/asap7/acl_bank/eco/5_4_eco.log
+	$(eco_make) do-finish do-gds
+	$(if $(filter build/acl_bank,$(ECO_WORK)),$(call flow_link,acl_bank,eco))
 
 # ----------------------------------------------------------------------------
 # Floorplan check
