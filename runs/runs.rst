@@ -50,4 +50,5 @@ bank_final_4    acl_bank   timing checks   +20.3      0           +1.4       0  
 top_cts_2       acl_top    clock tree      -21.7 (p)  not read    +15.0 (p)  not run   not run     not read
 bank_final_5    acl_bank   sign-off        +19.0      0           +1.7       0         0           4,839
 top_final_3     acl_top    global route    +0.27      0           -12.7      0         not run     4,362
+top_eco_2       acl_top    ECO, routed     not read   not read    not read   0         0           not read
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========

@@ -99,9 +99,12 @@ figure):
   -39.5 ps of setup into the key register of `u_bank7` and -26.5 ps of hold
   into the west merge register, which the clock from hubs addresses; the
   check has not been run on the rebuilt top.
-- ECO: the stage of each level (`make acl_bank-eco`, `make acl_top-eco`) is
-  being reworked to route only the touched nets without shorts against kept
-  wires. `make signoff` runs no ECO.
+- ECO: the stage of each level (`make acl_bank-eco`, `make acl_top-eco`)
+  now routes in rounds, each in a session of its own, and routes again the
+  nets that the router's markers name. On a copy of `top_final_1` three
+  rounds reached zero router violations (`top_eco_2`); the finishing steps,
+  sign-off on the result and the bank's stage have not been run, and
+  `make signoff` runs no ECO.
 - The full-table run of the top bench (about 4.5 million cycles) is outside
   the sign-off run list because of its length and passes through
   `make sim-full`.
