@@ -3,14 +3,19 @@
 # ============================================================================
 
 # Runs in the ORFS environment of the eco variant, on a copy of the routed
-# database, and writes 5_route.odb again for the finishing steps. Each run is
-# one round, so a second round runs on the result of the first.
+# database, and writes 5_route.odb again for the finishing steps. A second
+# run repairs the result of the first.
 
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Fillers come out ahead of the parasitic estimates. Removed later, the
+# fillers that an earlier ECO had connected to the supplies left the
+# estimates out of date, and repair stopped with EST-0104 (run bank_eco_2).
+remove_fillers
 
 set block         [ord::get_db_block]
 set setup_margin  $::env(ECO_SETUP_MARGIN)
@@ -80,6 +85,13 @@ proc eco_extract {name} {
   return $figures
 }
 
+# A net that repair creates or changes had no parasitics of its own
+# (EST-0027), and slew repair then split the long key wire ahead of
+# u_bank4/lk_key[34] with a BUFx2 that met 38 fF once routed, so setup fell
+# from +24 to -34 ps there (run top_eco_2). Placement estimates therefore
+# stand under the extracted parasitics and serve the nets that repair
+# touches.
+estimate_parasitics -placement
 set before [eco_extract before]
 
 # ----------------------------------------------------------------------------
@@ -132,7 +144,6 @@ proc cell_state {inst} {
   return [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
 }
 
-remove_fillers
 
 set cells [dict create]
 foreach inst [$block getInsts] {
@@ -147,8 +158,6 @@ foreach net [$block getNets] {
 # Repair
 # ----------------------------------------------------------------------------
 
-# The new nets have no parasitics until they are routed (EST-0027), so
-# repair sees them as pin loads only. The margins cover that.
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -verbose
