@@ -345,13 +345,16 @@ Reset          Minimum low time      Effect
 Each reset input passes through a two-flop synchronizer in its own domain, so
 the logic behind it enters and leaves reset up to 3 cycles of its clock after
 the input falls and rises. The command logic of the core leaves reset up to 4
-cycles after ``rst_n`` rises, and enters it up to 43 cycles after ``rst_n``
-falls, so that a ``COMMAND`` acknowledge never rests on a state that the reset
-has cleared. "In reset" below means the synchronized state. ``key_ready``
-falls in the first cycle in which the core is in reset. The registered outputs
-(``res_*``, ``rp_ack``, ``rp_rdata``) follow the reset one cycle later, so a
-result can still leave in that cycle, and an ``rp_ack`` that is high stays
-high for it. Their effects on the lookup and register ports are given here.
+cycles after ``rst_n`` rises, and enters it more than 42 and up to 43 cycles
+after ``rst_n`` falls, so that a ``COMMAND`` acknowledge never rests on a state
+that the reset has cleared. It reports the reset only once it has left it, so
+``STATUS`` shows the ``RESULT`` ``RESET`` of a core reset no earlier than the
+fourth rising edge of ``reg_clk`` after ``rst_n`` rises. "In reset" below means
+the synchronized state. ``key_ready`` falls in the first cycle in which the
+core is in reset. The registered outputs (``res_*``, ``rp_ack``, ``rp_rdata``)
+follow the reset one cycle later, so a result can still leave in that cycle,
+and an ``rp_ack`` that is high stays high for it. Their effects on the lookup
+and register ports are given here.
 
 - While the core is in reset, and until ``key_ready`` first rises after it, no
   key is taken and no result leaves. No result of a key taken before the reset

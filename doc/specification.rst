@@ -1735,16 +1735,39 @@ inputs through all twelve runs of the top testbench, from all-zero and
 all-one start values, found no difference at any port, while the mutant made
 between 512 and 44,544 extra row reads of bank 6 in each run.
 
-A second survivor came with the delay line of the control reset (number 23
-of the whole draw, on the RTL of commit ``57e6c0e``): stage 34 of
-``u_reset.control_delay`` inverted. In a core reset the stages behind it
-then fall about 6 cycles after ``rst_n`` instead of 40, and rise again once
-stage 34 has cleared, while the core is still in reset. The control logic
-is thus reset too early, which reopens the window of review finding R15,
-and no run of the bench tells it from the fixed design, because a write
-acknowledged at the first or second ``reg_clk`` edge after the fall reads
-``COUNT`` 0 after the reset either way. It is not equivalent. The test that
-would catch it reads ``STATUS`` during the reset and fails on ``RESET``
-shown earlier than the control logic may enter reset, which needs a lower
-bound for that moment in the Caddo-ACL Interface, section 6, next to its
-upper bound of 43 cycles. That test is not yet written.
+A second mutant sits in the delay line of the control reset (number 23 of
+the whole draw, on the RTL of commit ``57e6c0e``) and inverts stage 34 of
+``u_reset.control_delay``. In a core reset the control logic then takes its
+reset at the 8th ``clk`` edge after ``rst_n`` falls instead of the 43rd, and
+leaves it at the 43rd, once stage 33 has cleared, while the core is still in
+reset. This reopens the window of review finding R15, and the bench of that
+commit did not tell it from the design, because a write acknowledged at the
+first or second ``reg_clk`` edge after the fall reads ``COUNT`` 0 after the
+reset either way. The early entry was not found to change any port. The
+early exit does, because the command unit sends its ``RESET`` status at its
+first live edge, and the Caddo-ACL Interface, section 6, holds that report
+back until the fourth ``reg_clk`` edge after ``rst_n`` rises. A bound on the
+entry alone would not catch the mutant, since its report leaves at the 43rd
+edge, the earliest at which the design can enter reset.
+
+The bench checks the report in every run. A ``STATUS`` read that shows
+the first ``RESET`` after a core reset fails when it is acknowledged while
+``rst_n`` is low or before the fourth edge, unless ``STATUS`` showed
+``RESET`` already before the reset. ``+test=core_reset`` adds ten resets of
+164 to 263 cycles, one started at each ``clk`` cycle of a ``reg_clk``
+period. Before each, ``STATUS`` shows a rejected command, and during it
+``STATUS`` is read back to back until it shows ``RESET``.
+``+test=status_reset`` runs these resets alone, outside the sign-off list.
+
+The bench was built with the Verilator flags of the sign-off bench check,
+once on the design and once on a copy of the RTL with the mutant. On the
+design the twelve runs of the sign-off list pass, and the first report comes
+at the fourth edge at the earliest. With the mutant,
+``+test=core_reset +seed=7`` fails with this first error, and the runs
+``basic``, ``overlap``, ``resets_min`` and ``murphi`` fail as well::
+
+    STATUS shows RESET at reg_clk edge 1 after rst_n rose, before edge 4
+
+``+test=status_reset`` fails on all ten resets with each of the seeds 1 to 6,
+13 and 21, with ``RESET`` shown 72.6 to 102.4 ns after ``rst_n`` fell while
+it was still low. The sign-off mutant check has not been run on this bench.
