@@ -1515,8 +1515,9 @@ top        ``+test=full``             the table filled to ``FULL``, then a slot 
 top        ``+test=spread``           chains that fill and refill the slots of four banks, one run
                                       for each half
 top        ``+test=core_reset``       core resets in traffic, during a chain and at each step of a
-                                      ``COMMAND`` write, then a key offered in every cycle around
-                                      each core reset edge
+                                      ``COMMAND`` write, ``STATUS`` read back to back through ten
+                                      long resets, then a key offered in every cycle around each
+                                      core reset edge
 top        ``+test=reg_reset``        register port resets in traffic and at each cycle of an access
 top        ``+test=resets_min``       both resets at their minimum length, alone and overlapping,
                                       and a core reset started at every ``clk`` cycle of a
@@ -1527,6 +1528,8 @@ top        ``+test=command_reset``    the ``COMMAND`` sweep of ``resets_min`` al
                                       sign-off list
 top        ``+test=key_reset``        the key sweep of ``core_reset`` alone, outside the sign-off
                                       list
+top        ``+test=status_reset``     the long resets of ``core_reset`` with ``STATUS`` read back
+                                      to back, alone, outside the sign-off list
 bank       ``+test=workload``         the bank's power workload, with back-to-back random keys and a
                                       row read or write in every update slot
 =========  =========================  ================================================================
