@@ -256,7 +256,10 @@ reason why there is none. The top testbench runs are those of
        to 23.4 ns after ``rst_n`` fell, and none of the 4 runs after the
        reset. On the RTL of commit ``57e6c0e``, which has the fix, every
        acknowledge after the fall comes at the first or second edge, at most
-       19.4 ns after it, and the run passes.
+       19.4 ns after it, and the run passes. Every run also fails a
+       ``STATUS`` read that shows a core reset before the fourth ``reg_clk``
+       edge after ``rst_n`` rises, which a control logic that leaves its
+       reset early would show (Caddo-ACL Specification, section 13.3).
    * - R16
      - A key offered in the first cycle of a core reset. ``key_ready`` is a
        register that the synchronized reset clears one edge after it falls, so
