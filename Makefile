@@ -66,11 +66,11 @@ early-bank:
 early-top:
 	signoff run signoff/acl_top.toml --early build/acl_top/results/1_synth.v --out build/ci/top_early -j $(THREADS)
 
-# Full sign-off of both levels from the sources: the bank to GDS with its
-# views, the top to GDS, the sign-off command on each level, and the
-# project's own checks. It takes hours and runs outside CI. Every step runs,
-# and the target fails if any step failed.
-SIGNOFF_STEPS := acl_bank-final acl_bank-views acl_top-bumps acl_top-final \
+# Full sign-off of both levels from the sources: the bank to GDS, its ECO
+# stage and its views, the top to GDS and its ECO stage, the sign-off
+# command on each level, and the project's own checks. It takes hours and
+# runs outside CI. Every step runs, and the target fails if any step failed.
+SIGNOFF_STEPS := acl_bank-final acl_bank-eco acl_bank-views acl_top-bumps acl_top-final acl_top-eco \
                  signoff-bank signoff-top scan-shift flat-timing check-targets ir-top ir-sum
 
 .PHONY: signoff signoff-bank signoff-top

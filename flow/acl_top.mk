@@ -35,7 +35,7 @@ acl_top-clean-cts:
 # 10 ps to spare at the slow and fast ones.
 TOP_ECO_SOURCE       ?= $(call flow_results,acl_top)
 TOP_ECO_WORK         ?= build/acl_top
-TOP_ECO_SETUP_MARGIN ?= 5
+TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_MARGIN  ?= 10
 TOP_ECO_SLEW_MARGIN  ?= 20
 top_eco_results       = $(TOP_ECO_WORK)/results/asap7/acl_top/eco

@@ -62,8 +62,9 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
 # ECO on the routed bank
 # ----------------------------------------------------------------------------
 
-# Repairs slew, setup and hold on the extracted layout of a copy of the
-# routed bank in the variant eco (flow/acl_bank/eco.tcl), routes the touched
+# Centres the port registers' clock arrival on the mean, then repairs slew,
+# setup and hold on the extracted layout of a copy of the routed bank in the
+# variant eco (flow/acl_bank/eco.tcl), routes the touched
 # nets again, then fills, reports and streams it as ORFS does. ECO_SOURCE
 # names the folder of the routed database and ECO_WORK the work folder, and
 # the results of the variant are linked only in build/acl_bank.
@@ -71,8 +72,8 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
 # the SRAM clock pins 25 ps more hold uncertainty than sign-off.
 ECO_SOURCE       ?= $(call flow_results,acl_bank)
 ECO_WORK         ?= build/acl_bank
-ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN  ?= 0
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN  ?= 5
 ECO_SLEW_MARGIN  ?= 20
 eco_results       = $(ECO_WORK)/results/asap7/acl_bank/eco
 eco_make          = $(call flow_make,acl_bank,eco) WORK_HOME=$(abspath $(ECO_WORK))

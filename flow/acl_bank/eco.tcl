@@ -133,6 +133,21 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
+# Port register clocks
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common clock_tree.tcl]
+source [file join [file dirname [info script]] port_clocks.tcl]
+
+# The changed cells and nets left the estimator's state stale, and repair
+# stopped with EST-0104 (run bank_eco_3). Every net is estimated again and
+# the extracted parasitics are read over the estimates once more.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [file join $::env(RESULTS_DIR) eco_before.spef]
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -141,7 +156,9 @@ foreach net [$block getNets] {
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -verbose
+# Removing a buffer left the incremental global route without a segment at
+# a pin, and repair stopped with GRT-0703 (run top_eco_3), so buffers stay.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Every cell with its old outline is locked while the new and resized ones
@@ -534,5 +551,14 @@ puts "ECO: worst slack (ps) and slew violators"
 puts [format "ECO: %-16s %10s %10s" figure before after]
 foreach {figure value} $before {
   puts [format "ECO: %-16s %10s %10s" $figure $value [dict get $after $figure]]
+}
+
+# The stage runs also when the flow has closed, so it must never leave a
+# result worse than its input: a new or larger miss stops it here, before
+# the make rule links the result.
+source [file join [file dirname [info script]] .. common eco.tcl]
+set worse [eco_worse $before $after]
+if {[llength $worse] > 0} {
+  error "ECO: result worse than its input in [join $worse {, }]"
 }
 puts "ECO: done"

@@ -160,7 +160,9 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin -verbose
+# Removing a buffer left the incremental global route without a segment at
+# a pin, and repair stopped with GRT-0703 (run top_eco_3), so buffers stay.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Every cell with its old outline is locked while the new and resized ones
@@ -227,7 +229,10 @@ puts "ECO: [dict size $touched] nets to route again"
 
 set res_aware {}
 append_env_var res_aware ENABLE_RESISTANCE_AWARE -resistance_aware 0
-global_route -end_incremental {*}$res_aware \
+# The incremental route of run top_eco_3 stopped with GRT-0232 (congestion
+# too high). Allowed, it ends with GRT-0115, and the detailed router cleared
+# the congested gcells.
+global_route -end_incremental {*}$res_aware -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set unguided 0
@@ -553,5 +558,14 @@ puts "ECO: worst slack (ps) and slew violators"
 puts [format "ECO: %-16s %10s %10s" figure before after]
 foreach {figure value} $before {
   puts [format "ECO: %-16s %10s %10s" $figure $value [dict get $after $figure]]
+}
+
+# The stage runs also when the flow has closed, so it must never leave a
+# result worse than its input: a new or larger miss stops it here, before
+# the make rule links the result.
+source [file join [file dirname [info script]] .. common eco.tcl]
+set worse [eco_worse $before $after]
+if {[llength $worse] > 0} {
+  error "ECO: result worse than its input in [join $worse {, }]"
 }
 puts "ECO: done"
