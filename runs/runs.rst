@@ -12,7 +12,8 @@ constraints; a run before the clock tree has ideal clocks. Area is the
 standard-cell area, taps included, without macros. From run bank_final_2 on,
 the flow's constraints give the SRAM clock pins 25 ps more hold uncertainty
 than sign-off, and the flow's hold figures include it. (p) marks a figure
-read at placement, where the run stopped before its stage was read. The
+read at placement, where the run stopped before its stage was read, and (f)
+a figure of the ECO stage's own extraction with the flow's constraints. The
 hold of top_final_1 is the flow's worst, at SS. The DRC of top_signoff_1
 had not finished when the session ended, and top_signoff_2 repeats the
 whole run on the same layout.
@@ -49,6 +50,8 @@ bank_final_3    acl_bank   sign-off        +26.3      0           -2.0       0  
 bank_final_4    acl_bank   timing checks   +20.3      0           +1.4       0         not run     5,042
 top_cts_2       acl_top    clock tree      -21.7 (p)  not read    +15.0 (p)  not run   not run     not read
 bank_final_5    acl_bank   sign-off        +19.0      0           +1.7       0         0           4,839
-top_final_3     acl_top    global route    +0.27      0           -12.7      0         not run     4,362
+top_final_3     acl_top    timing checks   -49.9      -2,890      -0.2       0         not run     4,364
 top_eco_2       acl_top    ECO, routed     not read   not read    not read   0         0           not read
+bank_eco_3      acl_bank   sign-off        +24.8      0           +6.4       0         0           4,857
+top_eco_3       acl_top    ECO, routed     -1.0 (f)   not read    -4.0 (f)   0         0           not read
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========

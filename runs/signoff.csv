@@ -1,18 +1,18 @@
 name,figure,value
 acl_bank,bench_cycles,20669
 acl_bank,bench_lookup_rate_permille,875
-acl_bank,cell_area_um2,4839.22
+acl_bank,cell_area_um2,4857.06
 acl_bank,core_area_um2,51036.4
 acl_bank,die_area_um2,51300
 acl_bank,excepted_endpoints,0
 acl_bank,exceptions,2
-acl_bank,hold_slack_ns,0.001689
+acl_bank,hold_slack_ns,0.006373
 acl_bank,period_ns,1
-acl_bank,power_mw,66.2144
-acl_bank,setup_slack_ns,0.019038
+acl_bank,power_mw,68.9036
+acl_bank,setup_slack_ns,0.024811
 acl_bank,synth_cells,20285
 acl_bank,timed_endpoints,24884
-acl_bank,wire_length_um,547472
+acl_bank,wire_length_um,548957
 acl_top,bench_chain_end_ns,13284
 acl_top,bench_chain_start_ns,4975
 acl_top,bench_cycles,13498

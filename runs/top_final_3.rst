@@ -51,7 +51,61 @@ The stage's closing figures, on global-route parasitics::
     worst slack max 0.27
     worst slack min -12.68
 
-The endpoint of that hold figure was not read. Detailed routing started
-with 12 threads and was stopped in its first pass, so the run has no routed
-database, no extraction and no sign-off figures. The entry word flops stood
+The endpoint of that hold figure was not read. The entry word flops stood
 at x = 750 to 774 um on the spine after placement, as planned.
+
+Detailed routing
+----------------
+
+Detailed routing ran with 12 threads and ended clean after seven passes in
+1 h 03 min, at a peak of 14.3 GB::
+
+    [INFO DRT-0199]   Number of violations = 12069.
+    [INFO DRT-0199]   Number of violations = 1922.
+    [INFO DRT-0199]   Number of violations = 1584.
+    [INFO DRT-0199]   Number of violations = 107.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The timing checks of the sign-off command (``--only timing``, with the bank
+views of run bank_final_5) then read the routed and extracted top::
+
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 6 pins over; worst _27345_/B2 0.4111 ns (at most 0.32)
+    OPEN  slack        27 of 30 items passed
+            fail setup/func/SS: -0.049867 ns (at least 0), u_key_pipe.op[1]$_SDFFE_PN0P_/QN
+            to u_update.up_set_index[50]$_DFFE_PP_/D; 265 of 10665 endpoints miss, by 2.89 ns in all
+            fail hold/func/FF: -0.000169 ns (at least 0), u_reset.u_sync_reset.q$_DFF_P_/QN
+            to u_key_pipe.op[33]$_SDFFE_PN0P_/D; 1 of 10360 endpoints miss
+    PASS  clocks       16 of 17 items passed
+            fail pending/slew/*/TT: nothing fails under the pending row acl_top:clocks:slew/*/TT: remove the row
+
+Clock slew now passes at every pin, the stray registers of the west half
+merge register having their own buffers. Setup fell by 50 ps from global
+routing to extraction, against the gain of 20 to 45 ps that other tops saw.
+The worst path crosses the die from the key pipe in the west half to the
+update logic in the east half, 880 ps of data, of which about 480 ps are
+wire and repeaters. Its launch register hangs below 13 pads of the west
+hub and its capture register below 11 of the east hub, so the capture
+clock arrives 135 ps before the launch clock at SS. The two halves were
+padded to equal means, but the registers spread about 70 ps on each side
+of the mean inside a half, and paths between the halves see both spreads.
+The ECO stage on this database is run top_eco_3.
+
+Figures of the run, from the finish report of the flow (slow corner) and
+the timing checks of the sign-off command:
+
+===========================  ==================  ==================
+Figure                       Global route        Routed, extracted
+===========================  ==================  ==================
+Setup, SS                    +0.27 ps            -49.9 ps (265)
+Hold, worst corner           -12.7 ps            -0.2 ps (FF, 1)
+Pins over the slew limit     0                   6 at SS, 2 at TT
+Clock pins over 60 ps at TT  not measured        0
+Router violations            (overflow 0)        0
+===========================  ==================  ==================
+
+The DRC, LVS, antenna, IR and function checks of the sign-off command were
+not run on this database.
