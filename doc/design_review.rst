@@ -208,10 +208,15 @@ reason why there is none. The top testbench runs are those of
        top_final_1 (run flat_timing_3) the far banks shared only the ``clk``
        port, took no CRPR credit and carried 101 to 108 ps of clock OCV at
        SS, and the check failed with -39.5 ps of setup into the key register
-       of ``u_bank7`` and -26.5 ps of hold from ``u_bank5``. The check has
-       not yet run on a routed top with the hubs. At the clock tree of run
-       top_final_3 every bank hangs on its half's hub, within 24 ps of its
-       half's registers at SS.
+       of ``u_bank7`` and -26.5 ps of hold from ``u_bank5``. On the final
+       layouts with the hubs (runs bank_eco_3 and top_eco_4, run
+       flat_timing_4) the east half's banks share their hub with the
+       broadcast registers (46.8 ps of CRPR against 71 ps of clock OCV) and
+       hold passes at SS and FF, but setup still fails by up to 89.3 ps into
+       the banks' key registers. The west broadcast key registers share only
+       the root with their banks, and the launch clock comes 113 to 137 ps
+       after the capture clock on every failing path. The finding stays
+       open in the pending list.
    * - R14
      - The sign-off configuration added the specification's 2.0 and 0.8 mW to
        each SRAM's own Liberty power, which is already about 2.8 mW at
@@ -225,7 +230,10 @@ reason why there is none. The top testbench runs are those of
        per rail and per bump are restated at that power (Caddo-ACL
        Specification, sections 11.3 and 12.6, and the Caddo-ACL Grid Note).
      - the power and drop checks of both levels, ``make ir-top`` and
-       ``make ir-sum`` on the rebuilt levels
+       ``make ir-sum`` on the rebuilt levels. On runs bank_eco_3 and
+       top_eco_4 the bank reads 0.58% and 0.79% at 68.9 mW, the top 1.06%
+       and 1.02% at 565 mW, and the sum at 1.25 times peak 2.05% and 2.26%
+       against 3%.
    * - R15
      - A core reset that reaches the core while a ``COMMAND`` write waits for
        its second status copy. The control logic enters reset one cycle after

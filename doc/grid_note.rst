@@ -83,31 +83,32 @@ bank's own drop analysis draws it through its M5 to M6 vias, and feeds each
 rail at the points of the bump map (run top_ir_1). ``make ir-sum`` scales
 both figures to 1.25 times that power and adds them.
 
-The following table gives the figures of the latest runs of each level.
+The following table gives the figures of the final databases, at peak
+power and at 1.25 times peak, against the limits of each level.
 
-======  ======================  ==========================================
-Rail    Bank, at 66.2 mW        Top
-======  ======================  ==========================================
-VDD     0.52% (3.66 mV)         2.18% on the old grid at 804 mW
-VSS     0.52% (3.67 mV)         2.27% on the old grid at 804 mW
-======  ======================  ==========================================
+======  =========================  =========================  ==================
+Rail    Bank, at 68.9 mW           Top, at 565 mW             Sum at 1.25 x peak
+======  =========================  =========================  ==================
+VDD     0.58% (4.03 mV)            1.06% (7.44 mV)            2.05% against 3%
+VSS     0.79% (5.52 mV)            1.02% (7.16 mV)            2.26% against 3%
+======  =========================  =========================  ==================
 
-The bank figures are from run bank_final_5, within its share of 0.8% (0.65%
-at 1.25 times that power), with
-the worst point near a capture clock buffer of chunk 15 on VDD and a hold
-buffer of the logic strip on VSS. The north M6 pair moved the worst point
-off the north edge of the logic strip (0.91% and 0.92% in run
-bank_signoff_2, at the higher power of that run).
+The bank figures are from its sign-off run on run bank_eco_3, within its
+share of 0.8%, with the worst point near a capture clock buffer of chunk
+15 on VDD and at a hold buffer of the logic strip on VSS, one that the
+flow had placed before the ECO stage. The ECO stage's threshold swaps raised the bank's power from
+66.2 mW, and its VSS drop from 0.52%, and the VSS figure now leaves 0.01%
+of the bank's share.
 
-The top figures are from ``make ir-top`` on run top_final_1, on the grid
-before this round (1.6 um M8 every 10.8 um and one 1.6 um M9 strap a
-column), at 98.7 mW a bank from the added macro figures. Drop is linear in
-current, so at the present count of 66.2 mW a bank the same grid would read
-about 1.5%, which is an estimate and not a run. The top's worst drop lay
-over the memory rows of ``u_bank3`` (``VDD``) and ``u_bank4`` (``VSS``),
-midway between two bump rows and between two M9 straps of the rail, and M8
-held most of it. The grid now in the flow has M8 pairs of 1.9 um every
-7.2 um and three 2.0 um M9 straps under each bump column, 5.0 um apart
-(M9 may be at most 2.0 um wide, rule M9.W.5). Placed at the old power it
-read 1.39% and 1.35% (run top_place_4). Its routed figures, and the sum of
-both levels, come with run top_final_3.
+The top figures are from ``make ir-top`` on run top_eco_4, with each bank's
+current spread over its straps as the bank's own analysis draws it, at the
+power of the top's sign-off run. Its worst points lie on the M6 straps of
+``u_bank3`` (``VDD``, at 1373.4, 202.3 um) and ``u_bank4`` (``VSS``, at
+203.4, 105.1 um), over their memory rows. The grid of the flow has M8 pairs
+of 1.9 um every 7.2 um and three 2.0 um M9 straps under each bump column,
+5.0 um apart (M9 may be at most 2.0 um wide, rule M9.W.5). On the grid
+before it (1.6 um M8 every 10.8 um and one 1.6 um M9 strap a column) the top
+read 2.18% and 2.27% at the old count of 98.7 mW a bank (run top_final_1).
+``make ir-sum`` scales both levels' figures to 1.25 times their power and
+adds them. The sign-off analysis of the top, with a bank at one node, reads
+4.92% on VDD and 5.08% on VSS on the same database.

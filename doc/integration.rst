@@ -19,8 +19,13 @@ separately. The switch places four such blocks, one per pipeline.
 
 The figures in these notes were read from the routed databases of runs
 top_final_1 (top) and bank_final_2 (bank) by ``make views`` (section 9), and
-will be restated on the final run. Neither level is signed off yet, and the
-open items are listed in the README.
+have not yet been restated on the final databases of runs top_eco_4 and
+bank_eco_3, whose clock trees differ. On those, ``clk`` reaches the top's
+registers 883.0 to 1,018.4 ps after the block's pin at SS (mean 927.8 ps,
+``make check-targets``), and the bank's views give 255.6 to 384.8 ps from
+the bank's pin to its registers at SS (mean 298.1 ps), 201.3 to 315.0 ps at
+TT and 171.0 to 275.9 ps at FF. The bank is signed off, and the top's open
+items are listed in the README.
 
 2. Outline and pins
 ===================

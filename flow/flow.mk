@@ -170,8 +170,8 @@ acl_bank-views:
 
 # The routing and drop pictures that the flow's final report draws, scaled
 # to 1,000 pixels wide with ImageMagick into runs/.
-PICTURE_BANK_VARIANT ?= base
-PICTURE_TOP_VARIANT  ?= base
+PICTURE_BANK_VARIANT ?= eco
+PICTURE_TOP_VARIANT  ?= eco
 
 .PHONY: pictures
 pictures:

@@ -113,10 +113,11 @@ Standard-cell area             4,839 um2           4,857 um2
 DRC, LVS                       pass                pass
 =============================  ==================  ==================
 
-The SLVT swaps raised the bank's power by 2.7 mW, mostly leakage. The drop
-on VSS rose to 0.79% against the bank's 0.8%, with its worst node at one of
-the new hold buffers (``hold22446`` at 179.4, 112.6 um); the cause of the
-rise beyond the power's 4% was not found, and the margin is now 0.01%.
+The SLVT swaps and the new buffers raised the bank's power by 2.7 mW (its
+split between leakage and switching was not read). The drop on VSS rose to 0.79% against the
+bank's 0.8%, with its worst node at a hold buffer that the flow had placed
+before the ECO (``hold22446`` at 179.4, 112.6 um). The cause of the rise
+beyond the power's 4% was not found, and the margin is now 0.01%.
 
 The views of the bank were written again from this database
 (``make acl_bank-views VIEW_SOURCE=6_final``), and the bank's port
