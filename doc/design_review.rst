@@ -213,8 +213,9 @@ reason why there is none. The top testbench runs are those of
        flat_timing_4) the east half's banks share their hub with the
        broadcast registers (46.8 ps of CRPR against 71 ps of clock OCV) and
        hold passes at SS and FF, but setup still fails by up to 89.3 ps into
-       the banks' key registers. The west broadcast key registers share only
-       the root with their banks, and the launch clock comes 113 to 137 ps
+       the banks' key registers. The west broadcast key registers, placed
+       at the spine centre, hang on the east hub and share only the root
+       with their banks, and the launch clock comes 113 to 137 ps
        after the capture clock on every failing path. The finding stays
        open in the pending list.
    * - R14

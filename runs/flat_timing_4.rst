@@ -47,10 +47,14 @@ The east half's banks share the east hub (``clknet_1_1_6_clk_regs``) with
 the east broadcast registers, as the clock from hubs intends. The west
 half's banks share only the root buffer with the west broadcast registers
 that launch these paths, although the west hub (``clknet_1_0_6_clk_regs``)
-is the common pin of their hold paths from ``bank_rst_n``. So the key
-registers of ``u_broadcast_west`` do not hang below the west hub, and their
-paths carry 97 ps of clock OCV against 19 ps of credit. Why the tree step
-left them there was not traced.
+is the common pin of their hold paths from ``bank_rst_n``. The key
+registers of ``u_broadcast_west`` stand at the spine centre beside the key
+pins (``lk_key[70]`` at x = 791.2 um, just east of the centre at 790 um),
+and the tree builder clustered them with the east half's registers: their
+clock runs through the east hub and its 11 pads (``clk_pad_0`` to
+``clk_pad_10``), while ``bank_rst_n[0]`` at x = 190.8 um hangs below the
+west hub. Their paths into the west banks therefore carry 97 ps of clock
+OCV against 19 ps of credit.
 
 On every failing path the launch register takes its clock 113 to 137 ps
 after the bank's key register, so the path loses that skew as well as the
@@ -61,7 +65,9 @@ cover the clock OCV and the skew that the flat paths see.
 Not done
 --------
 
-No change was made for these paths. Hanging the west broadcast registers on
-their hub, and giving the banks' key registers a later clock within the
-bank's port skew limit, are the two causes left to act on. The row of the
+No change was made for these paths, since each needs the top's clock tree
+built again. Hanging each half's broadcast registers on the pads of its own
+hub by name rather than by place, and giving the banks' key registers a
+later clock within the bank's port skew limit, are the two causes left to
+act on. The row of the
 check stays in the pending list with these figures.

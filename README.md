@@ -11,10 +11,10 @@ seven lookups in eight cycles with a latency of ten cycles.
 
 ![Routed top level](runs/acl_top_routed.png)
 
-The routed top (run `top_final_1`, 1,580 x 308 um): two rows of four
+The routed top (run `top_eco_4`, 1,580 x 308 um): two rows of four
 hardened banks along the spine, the top's cells and wiring in the spine,
 the key pins over the north row at the centre and the result pins on the
-south edge. The routed bank (run `bank_final_2`, 380 x 135 um) is in
+south edge. The routed bank (run `bank_eco_3`, 380 x 135 um) is in
 [runs/acl_bank_routed.png](runs/acl_bank_routed.png), with its sixteen
 chunk SRAMs in eight facing pairs, the logic strip and the entry SRAM to the
 north, and the row-bit wiring on M6 over the macros. Both pictures are the
@@ -23,35 +23,38 @@ maps of the flow's own analysis stand beside them.
 
 ## Targets and results
 
-The bank's figures come from its full sign-off run on run `bank_final_5`
-(the bank flow of commit `58081a1`, record `c9e24e3`). The top's come from
-run `top_signoff_2` (commit `19259be`), the last full sign-off of the top,
-on the layout from before the changes of this round (the clock from hubs,
-the wider grid, the reordered scan chains and the RTL fixes of review
-findings R15 and R16). The rebuild of the top on the new bank with them
-(run `top_final_3`) passed global routing and was stopped in detailed
-routing, so it has no sign-off figures yet. All runs are recorded in
-[runs/](runs/runs.rst). Neither level is signed off.
+The figures come from the sign-off runs of commit `cb07bcd` (the flow and
+ECO stages) on the databases that they built: the bank of run `bank_eco_3`
+(run `bank_final_5` through the bank's ECO stage) and the top of run
+`top_eco_4` (run `top_final_3` through two runs of the top's ECO stage),
+with the project's own checks on the same databases. These databases were
+built stage by stage in build folders that persist between sessions, and
+`make signoff` has not yet been run from a clean checkout. The bank gives
+SIGNOFF PASS. The top passes every check of the sign-off command but the
+drop, which stands open as a fault of the command's model (see Status), and
+flat timing across the hierarchy fails on setup into the banks. All runs are
+recorded in [runs/](runs/runs.rst).
 
 | Target (the specification's limit) | Measured | Run |
 |---|---|---|
-| Core clock 1.0 GHz at SS, bank | setup +19.0 ps at SS; hold +1.7 ps at FF, +19.5 ps at TT, +38.2 ps at SS, both modes | `bank_final_5` ([excerpt](runs/bank_signoff_3.txt)) |
-| Core clock 1.0 GHz at SS, top | setup -14.1 ps at SS on 68 endpoints; hold -13.4 ps at SS, -10.3 ps at TT, -9.9 ps at FF; flat across the hierarchy, setup -39.5 ps into a far bank's key register and hold -26.5 ps at SS from a bank output into the top, with the far banks sharing only the clock port with the top's registers (101 to 108 ps of clock OCV) | `top_signoff_2` ([excerpt](runs/top_signoff_2.txt)), `make flat-timing` (`flat_timing_3`) |
-| Port-register skew at most 50 ps (the bank's limit) | 56.5 ps at SS on the 9 `col_out` registers, 49.9 ps at TT, 45.2 ps at FF | `bank_final_5` |
-| Register port 100 MHz, scan shift 100 MHz | constrained; the sdc check passes at both levels in both modes | `bank_final_5`, `top_signoff_2` |
-| Uncertainty 30/8 ps; key 450/400 ps; result 400 ps; register port 5 ns | in the constraints; sdc check passes | `bank_final_5`, `top_signoff_2` |
+| Core clock 1.0 GHz at SS, bank | setup +24.8 ps at SS; hold +6.4 ps at FF, +22.3 ps at TT, +38.1 ps at SS, both modes | `bank_eco_3` ([excerpt](runs/bank_signoff_4.txt)) |
+| Core clock 1.0 GHz at SS, top | setup +5.0 ps at SS; hold +11.9 ps at FF, +18.2 ps at TT, +12.8 ps at SS, both modes | `top_eco_4` ([excerpt](runs/top_signoff_4.txt)) |
+| Core clock across the hierarchy (flat) | hold passes (+3.0 ps at SS, +7.6 ps at FF); setup -89.3 ps at SS into the key register of `u_bank3`, and -40.0 ps into the west banks, whose broadcast key registers hang on the east hub and share only the tree's root with them | `make flat-timing` (`flat_timing_4`) |
+| Port-register skew at most 50 ps | bank 38.3 ps at SS, 35.4 ps at TT, 35.0 ps at FF; top 34.1 ps at SS | `bank_eco_3`, `top_eco_4` |
+| Register port 100 MHz, scan shift 100 MHz | constrained; the sdc check passes at both levels in both modes | `bank_eco_3`, `top_eco_4` |
+| Uncertainty 30/8 ps; key 450/400 ps; result 400 ps; register port 5 ns | in the constraints; sdc check passes | `bank_eco_3`, `top_eco_4` |
 | Key-to-result latency at most 10 cycles | 10 cycles (`bench_latency_cycles`) | top bench, workload run |
 | Seven lookups in eight cycles | 875 per 1,000 cycles | top bench, workload run |
-| Bank utilization 53% | 54.6% (cells and macros over the core) | `bank_final_5` |
-| Outlines at RTL freeze (the specification's goals) | bank 51,300 um2 (380 x 135 um), top 486,640 um2 (1,580 x 308 um) | `bank_final_5`, `top_signoff_2` |
-| Channels between banks at most 12 um | 10 um | `top_final_1`, `make check-targets` |
-| Banks M1 to M6, top M1 to M7, M8 and M9 power only | both levels: no signal above their top layer, no router violation, DRC and LVS pass | `bank_final_5`, `top_signoff_2` |
-| SLVT at most 32% of cells | bank 5.6%, top 4.5% of standard cells | `make check-targets` on `bank_final_2` and `top_final_1` |
-| Static IR drop within 3% at 1.25 times peak (0.8% bank, 1.6% top, at peak) | bank 0.52% on VDD and 0.52% on VSS at 66.2 mW (each SRAM at its Liberty power, 2.82 mW); top on the old grid 2.18% and 2.27% at the old count of 98.7 mW a bank, which scales to about 1.5% at the new power (an estimate, not a run) | `bank_final_5`, `make ir-top` on `top_final_1` |
-| Cells, bank (estimate 23,500) | 20,285 at synthesis | `bank_final_5` |
+| Bank utilization 53% | 54.3% (cells and macros over the core) | `make check-targets` on `bank_eco_3` |
+| Outlines at RTL freeze (the specification's goals) | bank 51,300 um2 (380 x 135 um), top 486,640 um2 (1,580 x 308 um) | `bank_eco_3`, `top_eco_4` |
+| Channels between banks at most 12 um | 10 um | `make check-targets` on `top_eco_4` |
+| Banks M1 to M6, top M1 to M7, M8 and M9 power only | both levels: no signal above their top layer, no router violation, DRC and LVS pass | `bank_eco_3`, `top_eco_4` |
+| SLVT at most 32% of cells | bank 6.95%, top 7.72% of standard cells | `make check-targets` on `bank_eco_3` and `top_eco_4` |
+| Static IR drop within 3% at 1.25 times peak (0.8% bank, 1.6% top, at peak) | bank 0.58% on VDD and 0.79% on VSS at 68.9 mW; top 1.06% on VDD and 1.02% on VSS at 565 mW (`make ir-top`); sum at 1.25 times peak 2.05% on VDD and 2.26% on VSS (`make ir-sum`). The sign-off command's own top figure (4.92% and 5.08%) draws each bank at one node | `bank_eco_3`, `top_eco_4` |
+| Cells, bank (estimate 23,500) | 20,285 at synthesis | `bank_eco_3` |
 | Cells, top (estimate 14,000) | 18,622 at synthesis (the eight banks not counted) | `top_final_1` |
-| SRAM macros | 136 (16 `fakeram_256x128` and 1 `fakeram7_128x64` in each bank) | `bank_final_5` |
-| Testbench, coverage, mutants | bank: bench, coverage (100% of lines and branches), mutants (all killed), gate-level simulation and equivalence pass; top, on the RTL of this round: bench 16/16, coverage 98.8% of lines and 97.9% of branches, mutants 29 of 30 and 19 of 20 caught (survivors 23 and 99, Caddo-ACL Specification, section 13.3) | `bank_final_5`; top: clean-clone CI run at commit `602884c` |
+| SRAM macros | 136 (16 `fakeram_256x128` and 1 `fakeram7_128x64` in each bank) | `bank_eco_3` |
+| Testbench, coverage, mutants | bank: bench, coverage (100% of lines and branches), mutants (all killed), gate-level simulation and equivalence pass; top: bench 16/16, coverage, gate-level simulation and equivalence pass, mutants 30 of 30 and 19 of 20 caught (survivor 99, argued equivalent in the Caddo-ACL Specification, section 13.3) | `bank_eco_3`, `top_eco_4`; top mutants: clean-clone CI run at commit `c839a17` |
 
 The SRAMs have a typical view only, so every figure on a path through them,
 and the power and drop figures, are estimates.
@@ -63,72 +66,59 @@ ordering, the Python reference model and its cases, the RTL of both levels
 (frozen, Caddo-ACL Specification, section 12.8, with the fixes of review
 findings R15 and R16 as its last changes), both testbenches with their
 workload, mutant and coverage checks, the constraints of both modes, the
-flow of both levels to GDS, and the hand-off views (`make views`, checked on
-copies of runs `bank_final_2` and `top_final_1`, and `make acl_bank-handoff`
-on `bank_final_5`, whose read-back timing gives the sign-off run's +19.0 ps
-of setup and +38.2 ps of hold at SS). The bank's full sign-off
-run passes 24 checks, DRC, LVS, equivalence, mutants, coverage and the drop
-among them. The project's own checks outside sign-off are written and run.
+flow of both levels to GDS with an ECO stage each, and the hand-off views
+(`make views` on the final databases passes its read-back checks). The bank
+is signed off (SIGNOFF PASS, run `bank_eco_3`). The top passes every check
+of the sign-off command apart from the drop, and the project's own checks
+pass apart from flat timing: `make scan-shift`, `make check-targets`,
+`make ir-top` and `make ir-sum` pass on the final databases.
 
 Open, and not signed off (each miss stands in `signoff/pending` with its
 figure):
 
-- Bank (`bank_final_5`): the skew of the nine `col_out` port registers is
-  56.5 ps at SS against 50 ps. The split that gives a stray clock sink a
-  buffer of its own, which cured the clock-pin slew of chunk 13 (128 ps at
-  TT before, 44 ps now), moved them. Three forms that kept them off the
-  split stalled the clock tree's hold repair (RSZ-0060), whose cause was not
-  found.
-- Top: its figures are those of `top_signoff_2` on the old layout, and the
-  layout no longer matches the RTL. The rebuild `top_final_3` carries the
-  clock from hubs (each half's banks on the end of the tree's trunk, with the
-  top's registers padded to them, review finding R13), the wider M8 and three
-  2.0 um M9 straps under each bump column, the scan chains reordered by clock
-  leaf, the entry word register at the spine centre, the slew repair after
-  global routing's timing repair, and a flow-only hold margin of 30 ps on the
-  key inputs. Its clock tree step left -33.6 ps of setup on the column bus
-  and +14.9 ps of hold on placement estimates (`top_cts_2` for the method),
-  and global routing ended at +0.27 ps of setup and -12.7 ps of hold on its
-  own parasitics; the run was stopped in detailed routing. The next build
-  routes it, runs `make signoff` on both levels and restates the top's
-  figures and pending rows.
-- Drop at the top: the sign-off analysis draws each bank's power from one
-  node at the bank's centre (pending row starting with 'tool:'), and
-  `make ir-top` stands in.
-- Flat timing across the hierarchy (`flat_timing_3`, on the old layout) finds
-  -39.5 ps of setup into the key register of `u_bank7` and -26.5 ps of hold
-  into the west merge register, which the clock from hubs addresses; the
-  check has not been run on the rebuilt top.
-- ECO: the stage of each level (`make acl_bank-eco`, `make acl_top-eco`)
-  now routes in rounds, each in a session of its own, and routes again the
-  nets that the router's markers name. On a copy of `top_final_1` three
-  rounds reached zero router violations (`top_eco_2`); the finishing steps,
-  sign-off on the result and the bank's stage have not been run, and
-  `make signoff` runs no ECO.
+- Drop at the top: the sign-off analysis of signoff 1.6d still draws each
+  bank's power from one node at the bank's centre, and reads 4.92% and
+  5.08% there (pending row starting with 'tool:'). `make ir-top`, which
+  spreads each bank's current over its straps as the bank's own analysis
+  draws it, stands in and passes with 1.06% and 1.02% against 1.6%. The top
+  is therefore SIGNOFF OPEN, not signed off.
+- Flat timing across the hierarchy (`flat_timing_4`): setup into the banks'
+  key registers misses by up to 89.3 ps at SS. The west half's broadcast key
+  registers stand at the spine centre, and the tree builder hung them on
+  the east hub, so they share only the root of the tree with the west banks.
+  On every failing path the launch clock comes 113 to 137 ps after the
+  capture clock. Each level's own run passes these paths, so the port
+  budgets do not cover the clock OCV and skew that the flat paths see.
+  Hanging each half's broadcast registers on its own hub by name, and giving
+  the banks' key registers a later clock within the port skew limit, need
+  the top's clock tree built again.
+- `make signoff` from a clean checkout (which now runs both ECO stages) has
+  not been run on this commit, and release 1.0 has not been made. The final
+  databases were built stage by stage: the ECO stages' last comparison ran
+  to its end only in run `top_eco_4`, since the script was edited while the
+  earlier ECO runs went on (runs `bank_eco_3` and `top_eco_3`).
+- The bank's drop on VSS rose from 0.52% to 0.79% against its 0.8% after
+  the ECO stage, at a hold buffer of the logic strip that was there before
+  it. The cause of the rise was not found.
 - The full-table run of the top bench (about 4.5 million cycles) is outside
   the sign-off run list because of its length and passes through
   `make sim-full`.
-- CI gives the top's mutant check 13 threads and every other step 2. A
-  clean-clone run at commit `602884c` passed all 12 steps in about 28
-  minutes while a top build ran beside it (the mutant check 1,546 s); the
-  estimate for an idle machine is about 20 minutes. The top bench's runs
-  take 44 to 53 s, over the 40 s that the sign-off command asks for.
-- Survivor 23 of the top's mutant draw inverts one stage of the control
-  reset's delay line and is not equivalent; the test that would catch it is
-  described in the Caddo-ACL Specification, section 13.3, and not yet
-  written.
+- A clean-clone CI run at commit `c839a17` passed all 12 steps in about 22
+  minutes while the top's sign-off ran beside it (the top's mutant check
+  1,313 s). The top bench's runs take 44 to 55 s, over the 40 s that the
+  sign-off command asks for.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: model tests, case check, four-state check, bench, mutant and coverage checks of both levels, the bank flow through placement with its checks, early sign-off of both levels |
-| `make signoff` | rebuilds both levels to GDS with the bank's views, runs `signoff` on each level and the checks below; takes hours |
+| `make signoff` | rebuilds both levels to GDS with their ECO stages and the bank's views, runs `signoff` on each level and the checks below; takes hours |
 | `make model` | the Murphi models of the move ordering (needs the `rumur` package) |
 | `make sim-full` | the full-table run of the top testbench, outside the sign-off list |
 | `make acl_bank-final`, `make acl_top-final` | the flow of a level to GDS (other stages: `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`) |
 | `make acl_bank-views VIEW_SOURCE=6_final` | the bank's LEF and its Liberty view at each corner, each corner in a session of its own |
-| `make acl_bank-eco`, `make acl_top-eco` | slew, setup and hold repair on the routed level, routed again, then fill, reports and GDS in the variant `eco` (not yet usable, see Status) |
+| `make acl_bank-eco`, `make acl_top-eco` | the ECO stage on the routed level in the variant `eco`: the bank's port register clocks centred on the mean (bank only), slew, setup and hold repair, the touched nets routed again in rounds, then fill, reports and GDS; it stops when the result is worse than its input |
 | `make acl_bank-check-floorplan`, `make acl_top-check-floorplan` | the floorplan and scan checks of a placed level |
 | `make scan-shift` | a gate-level shift through every chain of both final netlists |
 | `make pictures` | the layout pictures in `runs/`, from the flow's final reports |
