@@ -38,22 +38,11 @@ TOP_ECO_WORK         ?= build/acl_top
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_MARGIN  ?= 10
 TOP_ECO_SLEW_MARGIN  ?= 20
-top_eco_results       = $(TOP_ECO_WORK)/results/asap7/acl_top/eco
-top_eco_make          = $(call flow_make,acl_top,eco) WORK_HOME=$(abspath $(TOP_ECO_WORK))
 
 .PHONY: acl_top-eco
 acl_top-eco: FLOW_DONT_USE += BUFx16f_ASAP7* BUFx24_ASAP7*
 acl_top-eco:
-	test -s $(TOP_ECO_SOURCE)/5_route.odb
-	rm -rf $(top_eco_results) $(TOP_ECO_WORK)/logs/asap7/acl_top/eco $(TOP_ECO_WORK)/reports/asap7/acl_top/eco
-	mkdir -p $(top_eco_results)
-	cp $(TOP_ECO_SOURCE)/5_route.odb $(TOP_ECO_SOURCE)/5_route.sdc $(top_eco_results)/
-	$(top_eco_make) RUN_SCRIPT=$(CURDIR)/flow/acl_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) run
-	grep -q "^ECO: done" $(TOP_ECO_WORK)/logs/asap7/acl_top/eco/5_4_eco.log
-	$(top_eco_make) do-finish do-gds
-	$(if $(filter build/acl_top,$(TOP_ECO_WORK)),$(call flow_link,acl_top,eco))
+	$(call eco_recipe,acl_top,$(TOP_ECO_SOURCE),$(TOP_ECO_WORK),$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_SLEW_MARGIN))
 
 # ----------------------------------------------------------------------------
 # Bump map

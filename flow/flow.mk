@@ -75,21 +75,24 @@ ECO_WORK         ?= build/acl_bank
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN  ?= 5
 ECO_SLEW_MARGIN  ?= 20
-eco_results       = $(ECO_WORK)/results/asap7/acl_bank/eco
-eco_make          = $(call flow_make,acl_bank,eco) WORK_HOME=$(abspath $(ECO_WORK))
+
+# level, folder of the routed database, work folder, then the setup, hold
+# and slew margins
+define eco_recipe
+	test -s $(2)/5_route.odb
+	rm -rf $(3)/results/asap7/$(1)/eco $(3)/logs/asap7/$(1)/eco $(3)/reports/asap7/$(1)/eco
+	mkdir -p $(3)/results/asap7/$(1)/eco
+	cp $(2)/5_route.odb $(2)/5_route.sdc $(3)/results/asap7/$(1)/eco/
+	$(call flow_make,$(1),eco) WORK_HOME=$(abspath $(3)) RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(4) ECO_HOLD_MARGIN=$(5) ECO_SLEW_MARGIN=$(6) run
+	grep -q "^ECO: done" $(3)/logs/asap7/$(1)/eco/5_4_eco.log
+	$(call flow_make,$(1),eco) WORK_HOME=$(abspath $(3)) do-finish do-gds
+	$(if $(filter build/$(1),$(3)),$(call flow_link,$(1),eco))
+endef
 
 .PHONY: acl_bank-eco
 acl_bank-eco:
-	test -s $(ECO_SOURCE)/5_route.odb
-	rm -rf $(eco_results) $(ECO_WORK)/logs/asap7/acl_bank/eco $(ECO_WORK)/reports/asap7/acl_bank/eco
-	mkdir -p $(eco_results)
-	cp $(ECO_SOURCE)/5_route.odb $(ECO_SOURCE)/5_route.sdc $(eco_results)/
-	$(eco_make) RUN_SCRIPT=$(CURDIR)/flow/acl_bank/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) run
-	grep -q "^ECO: done" $(ECO_WORK)/logs/asap7/acl_bank/eco/5_4_eco.log
-	$(eco_make) do-finish do-gds
-	$(if $(filter build/acl_bank,$(ECO_WORK)),$(call flow_link,acl_bank,eco))
+	$(call eco_recipe,acl_bank,$(ECO_SOURCE),$(ECO_WORK),$(ECO_SETUP_MARGIN),$(ECO_HOLD_MARGIN),$(ECO_SLEW_MARGIN))
 
 # ----------------------------------------------------------------------------
 # Floorplan check
