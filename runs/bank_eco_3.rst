@@ -54,7 +54,9 @@ wires, so only the two moved clock nets are routed again. The stage's log::
     Height 2: 43 buffers would leave the port registers at -35.0 to +41.2 ps, kept
     Mean clock arrival after the change 381.0 ps
 
-The stage counts 292 port registers where the sign-off command counts 434,
+Since this run a height is also taken back when it brings the leading
+registers no closer, which every height taken here did. The stage counts
+292 port registers where the sign-off command counts 434,
 and measures with the flow's constraints, so its figures are its own. The
 mean moved 13.8 ps earlier, which the bank's views now carry to the top.
 

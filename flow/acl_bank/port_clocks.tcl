@@ -13,6 +13,8 @@
 # without its stray buffer. The guard of 10 ps inside the limit covers the
 # routing and extraction of the changed clock nets.
 
+source [file join [file dirname [info script]] .. common clock_tree.tcl]
+
 set port_clock_limit 50.0
 set port_clock_guard 10.0
 set port_clock_reach [expr {$port_clock_limit - $port_clock_guard}]
@@ -182,7 +184,8 @@ proc port_clock_window {registers} {
 
 # Every other buffer goes to its SLVT flavour, one height at a time from the
 # registers up, until the leading port registers are within reach. A height
-# that would push the trailing ones past the reach is taken back.
+# that brings the leading ones no closer, or pushes the trailing ones past
+# the reach, is taken back.
 set heights [buffer_heights [$block findNet clk]]
 set top_height [tcl::mathfunc::max {*}[dict values $heights]]
 lassign [port_clock_window $port_regs] low high
@@ -197,7 +200,7 @@ for {set height 0} {$height <= $top_height && $low < -$port_clock_reach} {incr h
   }
   swap_flavour $names _75t_L _75t_SL
   lassign [port_clock_window $port_regs] next_low next_high
-  if {$next_high > $port_clock_reach && $next_high > $high} {
+  if {$next_low <= $low || ($next_high > $port_clock_reach && $next_high > $high)} {
     swap_flavour $names _75t_SL _75t_L
     puts [format "Height %d: %d buffers would leave the port registers at %+.1f to %+.1f ps, kept" \
       $height [llength $names] $next_low $next_high]
@@ -212,3 +215,11 @@ foreach outlier [port_clock_outliers $port_regs] {
   puts [format "Port register %s still %+.1f ps from the mean" {*}$outlier]
 }
 puts [format "Mean clock arrival after the change %.1f ps" [mean_arrival]]
+
+# The changed cells and nets left the estimator's state stale, and repair
+# stopped with EST-0104 (run bank_eco_3). Every net is estimated again and
+# the extracted parasitics are read over the estimates once more.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [file join $::env(RESULTS_DIR) eco_before.spef]
+}
