@@ -2,9 +2,9 @@
 .. top_eco_1.rst    Top level, incremental ECO on the routed database
 .. ============================================================================
 
-========================================
+=========================================
 Run top_eco_1: incremental ECO on the top
-========================================
+=========================================
 
 The top's ECO stage (``flow/acl_top/eco.tcl`` in the variant ``eco``, 5 and
 6 threads) was run on a copy of the routed top of run top_final_1 to repair

@@ -118,16 +118,16 @@ The stage's own figures below are worst slack in ps at the flow's two
 corners, with the flow's constraints and the extraction of the stage's own
 session, before the repair and after the last round.
 
-=======================  ============  ============  ============
-Figure                   Before        Form C        Form D
-=======================  ============  ============  ============
-Setup, slow              -14.1         -34.3         +4.8
-Hold, slow               -18.6         +1.2          +6.3
-Setup, fast              +285.8        +280.2        +290.4
-Hold, fast               -13.7         +4.8          +4.8
-Pins over the slew limit 19            0             0
-Router violations        0             0             0
-=======================  ============  ============  ============
+=========================  ============  ============  ============
+Figure                     Before        Form C        Form D
+=========================  ============  ============  ============
+Setup, slow                -14.1         -34.3         +4.8
+Hold, slow                 -18.6         +1.2          +6.3
+Setup, fast                +285.8        +280.2        +290.4
+Hold, fast                 -13.7         +4.8          +4.8
+Pins over the slew limit   19            0             0
+Router violations          0             0             0
+=========================  ============  ============  ============
 
 The sign-off checks slack, electrical, clocks and routing ran on the final
 database and GDS of form C, with a copy of the top's configuration that

@@ -23,13 +23,16 @@ maps of the flow's own analysis stand beside them.
 
 ## Targets and results
 
-The figures come from the sign-off runs of commit `cb07bcd` (the flow and
-ECO stages) on the databases that they built: the bank of run `bank_eco_3`
-(run `bank_final_5` through the bank's ECO stage) and the top of run
-`top_eco_4` (run `top_final_3` through two runs of the top's ECO stage),
-with the project's own checks on the same databases. These databases were
-built stage by stage in build folders that persist between sessions, and
-`make signoff` has not yet been run from a clean checkout. The bank gives
+The figures come from the databases that the flow and ECO stages of commit
+`cb07bcd` built: the bank of run `bank_eco_3` (run `bank_final_5` through
+the bank's ECO stage) and the top of run `top_eco_4` (run `top_final_3`
+through two runs of the top's ECO stage), and from the sign-off runs and
+the project's own checks on those databases. The RTL, constraints and
+sign-off configuration have not changed since. Commit `8342b10` merged the
+two ECO scripts into one, which has run on the bank only (run `bank_eco_4`).
+These
+databases were built stage by stage in build folders that persist between
+sessions, and `make signoff` has not yet been run from a clean checkout. The bank gives
 SIGNOFF PASS. The top passes every check of the sign-off command but the
 drop, which stands open as a fault of the command's model (see Status), and
 flat timing across the hierarchy fails on setup into the banks. All runs are
@@ -95,8 +98,10 @@ figure):
 - `make signoff` from a clean checkout (which now runs both ECO stages) has
   not been run on this commit, and release 1.0 has not been made. The final
   databases were built stage by stage: the ECO stages' last comparison ran
-  to its end only in run `top_eco_4`, since the script was edited while the
-  earlier ECO runs went on (runs `bank_eco_3` and `top_eco_3`).
+  to its end only in runs `top_eco_4` and `bank_eco_4`, since the script was
+  edited while the earlier ECO runs went on (runs `bank_eco_3` and
+  `top_eco_3`). `make signoff` runs each ECO stage once, and the top needed
+  two runs here. The merged ECO script has run on the bank only.
 - The bank's drop on VSS rose from 0.52% to 0.79% against its 0.8% after
   the ECO stage, at a hold buffer of the logic strip that was there before
   it. The cause of the rise was not found.
@@ -105,8 +110,12 @@ figure):
   `make sim-full`.
 - A clean-clone CI run at commit `c839a17` passed all 12 steps in about 22
   minutes while the top's sign-off ran beside it (the top's mutant check
-  1,313 s). The top bench's runs take 44 to 55 s, over the 40 s that the
-  sign-off command asks for.
+  1,313 s), and its flow and early steps passed again in the same clone at
+  commit `8342b10`. The top bench's runs take 44 to 55 s, over the 40 s that
+  the sign-off command asks for.
+- The integration notes still give the clock and port tables of runs
+  `top_final_1` and `bank_final_2`, with the insertion delays of the final
+  databases stated beside them.
 
 ## Using the repository
 
