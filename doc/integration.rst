@@ -18,14 +18,8 @@ copies of the hardened partition ``acl_bank``, which the chip does not see
 separately. The switch places four such blocks, one per pipeline.
 
 The figures in these notes were read from the routed databases of runs
-top_final_1 (top) and bank_final_2 (bank) by ``make views`` (section 9), and
-have not yet been restated on the final databases of runs top_eco_4 and
-bank_eco_3, whose clock trees differ. On those, ``clk`` reaches the top's
-registers 883.0 to 1,018.4 ps after the block's pin at SS (mean 927.8 ps,
-``make check-targets``), and the bank's views give 255.6 to 384.8 ps from
-the bank's pin to its registers at SS (mean 298.1 ps), 201.3 to 315.0 ps at
-TT and 171.0 to 275.9 ps at FF. The bank is signed off, and the top's open
-items are listed in the README.
+top_eco_4 (top) and bank_eco_3 (bank) by ``make views`` (section 9). The
+bank is signed off, and the top's open items are listed in the README.
 
 2. Outline and pins
 ===================
@@ -108,37 +102,37 @@ pin. Each figure is the mean of the early and late arrival, in ps. Port
 registers are those that take a data input or drive an output. Skew is the
 spread from the earliest to the latest register of the row.
 
-=========  ===========================  =====  =====  =====  =====  =====
-Corner     Sinks of the clock           Count  Min    Mean   Max    Skew
-=========  ===========================  =====  =====  =====  =====  =====
-SS         ``clk``, top registers       3,961  753.9  800.7  967.6  213.7
-SS         ``clk``, port registers      137    828.7  834.5  837.7  8.9
-SS         ``clk``, bank pins           8      437.7  453.2  486.5  48.8
-SS         ``reg_clk``, all registers   402    214.3  223.7  261.1  46.8
-SS         ``reg_clk``, port registers  335    214.3  224.0  228.0  13.7
-TT         ``clk``, top registers       3,961  575.7  607.9  745.1  169.4
-TT         ``clk``, port registers      137    629.4  637.1  640.4  11.0
-TT         ``clk``, bank pins           8      331.7  350.1  364.1  32.4
-TT         ``reg_clk``, all registers   402    156.9  164.4  194.4  37.5
-TT         ``reg_clk``, port registers  335    156.9  164.7  167.6  10.7
-FF         ``clk``, top registers       3,961  472.8  498.3  619.2  146.4
-FF         ``clk``, port registers      137    513.8  524.5  528.2  14.4
-FF         ``clk``, bank pins           8      271.0  291.0  302.0  30.9
-FF         ``reg_clk``, all registers   402    125.0  131.5  157.7  32.7
-FF         ``reg_clk``, port registers  335    125.0  131.7  134.1  9.1
-=========  ===========================  =====  =====  =====  =====  =====
+=========  ===========================  =====  =====  =====  ======  =====
+Corner     Sinks of the clock           Count  Min    Mean   Max     Skew
+=========  ===========================  =====  =====  =====  ======  =====
+SS         ``clk``, top registers       4,000  883.0  927.8  1018.4  135.5
+SS         ``clk``, port registers      137    919.8  935.7  941.9   22.1
+SS         ``clk``, bank pins           8      572.7  593.7  608.7   36.1
+SS         ``reg_clk``, all registers   404    219.1  231.7  264.0   44.8
+SS         ``reg_clk``, port registers  335    219.1  232.2  236.3   17.2
+TT         ``clk``, top registers       4,000  663.5  697.6  778.3   114.8
+TT         ``clk``, port registers      137    686.8  707.9  715.0   28.2
+TT         ``clk``, bank pins           8      437.0  454.7  471.5   34.5
+TT         ``reg_clk``, all registers   404    162.8  173.0  198.7   35.9
+TT         ``reg_clk``, port registers  335    162.8  173.3  176.6   13.8
+FF         ``clk``, top registers       4,000  535.7  564.5  640.2   104.4
+FF         ``clk``, port registers      137    553.2  577.5  585.3   32.1
+FF         ``clk``, bank pins           8      359.3  375.1  393.6   34.3
+FF         ``reg_clk``, all registers   404    131.2  140.1  162.4   31.3
+FF         ``reg_clk``, port registers  335    131.2  140.3  144.4   13.3
+=========  ===========================  =====  =====  =====  ======  =====
 
 Each bank's registers see ``clk`` at the bank's pin plus the insertion
-delay inside the bank, which the bank's views record as 260.0 to 391.3 ps at
-SS, 203.4 to 316.3 ps at TT and 171.7 to 276.0 ps at FF. Across the whole
-block ``clk`` therefore reaches its registers between about 698 and 968 ps
-at SS, 535 and 745 ps at TT, and 443 and 619 ps at FF. The clock tree was
+delay inside the bank, which the bank's views record as 255.6 to 384.8 ps at
+SS, 201.3 to 315.0 ps at TT and 171.0 to 275.9 ps at FF. Across the whole
+block ``clk`` therefore reaches its registers between 828 and 1,018 ps at
+SS, 638 and 787 ps at TT, and 530 and 670 ps at FF (``make check-targets``). The clock tree was
 built to bring the bank registers level with the top's, not to a target
 insertion delay.
 
 The port budgets of section 4 count from the mean arrival at the registers,
 so the chip must clock the parser's and the action stage's registers about
-800 ps (SS) after the block's ``clk`` pin, or take the difference out of the
+930 ps (SS) after the block's ``clk`` pin, or take the difference out of the
 budgets. The Liberty views carry the clock path of each pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, without the pin's
 driver.
@@ -177,13 +171,13 @@ that the input may arrive after that edge.
 ==========================  ========  ===============  ===============
 Pins                        Clock     SS               FF
 ==========================  ========  ===============  ===============
-``key_*`` inputs, setup     clk       -491 at most     -347 at most
-``key_*`` inputs, hold      clk       699 at most      436 at most
-``key_ready``               clk       1,211 to 1,213   736 to 747
-``res_*``                   clk       962 to 1,106     590 to 667
-``rp_*`` inputs, setup      reg_clk   625 at most      368 at most
-``rp_*`` inputs, hold       reg_clk   100 at most      66 at most
-``rp_ack``, ``rp_rdata``    reg_clk   358 to 471       215 to 292
+``key_*`` inputs, setup     clk       -559 at most     -382 at most
+``key_*`` inputs, hold      clk       763 at most      448 at most
+``key_ready``               clk       1,383 to 1,523   882 to 968
+``res_*``                   clk       1,044 to 1,397   638 to 803
+``rp_*`` inputs, setup      reg_clk   451 at most      295 at most
+``rp_*`` inputs, hold       reg_clk   102 at most      57 at most
+``rp_ack``, ``rp_rdata``    reg_clk   445 to 703       262 to 415
 ==========================  ========  ===============  ===============
 
 The large hold and clock-to-output figures on ``clk`` follow from its
@@ -322,8 +316,8 @@ with, in which ``scan_en`` is not held, so the scan ports keep their arcs.
 The constraints of each mode sit apart in the SDC files. Their port delays
 name a register clock pin near the mean clock arrival at that corner, as the
 sign-off run chooses it. In ``func`` the written files hold the same
-constraints as those of the sign-off runs bank_signoff_2 and top_signoff_2 at
-every corner. In ``shift`` they differ from them in the reference register
+constraints as those of the sign-off runs at every corner (checked on runs
+bank_signoff_2 and top_signoff_2, not again on the final runs). In ``shift`` they differ from them in the reference register
 alone, because the clock gates whose test enable is held stop the clock in
 OpenSTA, and the mean is taken over the ungated registers. The reference
 then moves by about 28 ps at SS, against budgets of 5 ns.
@@ -338,9 +332,9 @@ bank's GDS. The modes must be those of the sign-off configuration. The
 netlist is read back into sta with its SPEF and the ``func`` constraints at
 SS, timed once, and may leave no net with a load unannotated.
 ``make views`` also requires the bank's views to equal those that the top
-was built with. On runs top_final_1 and bank_final_2 every check passed, and
+was built with. On runs top_eco_4 and bank_eco_3 every check passed, and
 the read-back gave the worst setup and hold at SS of the sign-off runs (top
--14.1 and -13.4 ps, bank -12.1 and +16.7 ps).
++5.0 and +12.8 ps, bank +24.8 and +38.1 ps).
 
 10. Estimates
 =============

@@ -113,9 +113,6 @@ figure):
   1,313 s), and its flow and early steps passed again in the same clone at
   commit `8342b10`. The top bench's runs take 44 to 55 s, over the 40 s that
   the sign-off command asks for.
-- The integration notes still give the clock and port tables of runs
-  `top_final_1` and `bank_final_2`, with the insertion delays of the final
-  databases stated beside them.
 
 ## Using the repository
 
