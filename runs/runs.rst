@@ -54,6 +54,6 @@ top_final_3     acl_top    timing checks   -49.9      -2,890      -0.2       0  
 top_eco_2       acl_top    ECO, routed     not read   not read    not read   0         0           not read
 bank_eco_3      acl_bank   sign-off        +24.8      0           +6.4       0         0           4,857
 top_eco_3       acl_top    ECO, routed     -1.0 (f)   not read    -4.0 (f)   0         0           not read
-top_eco_4       acl_top    sign-off        +5.0       0           +11.9      0         see below   4,398
+top_eco_4       acl_top    sign-off        +5.0       0           +11.9      0         0           4,398
 flat_timing_4   both       flat timing     -89.3      not read    +3.0       not run   not run     not read
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========

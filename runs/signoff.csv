@@ -18,16 +18,16 @@ acl_top,bench_chain_start_ns,4975
 acl_top,bench_cycles,13498
 acl_top,bench_latency_cycles,10
 acl_top,bench_lookup_rate_permille,875
-acl_top,cell_area_um2,4188.69
+acl_top,cell_area_um2,3989.18
 acl_top,core_area_um2,485466
 acl_top,die_area_um2,486640
-acl_top,excepted_endpoints,1446
+acl_top,excepted_endpoints,1450
 acl_top,exceptions,10
-acl_top,hold_slack_ns,-0.013377
+acl_top,hold_slack_ns,0.011882
 acl_top,max_delays_ns,1
 acl_top,period_ns,1
-acl_top,power_mw,804.096
-acl_top,setup_slack_ns,-0.014137
-acl_top,synth_cells,18622
-acl_top,timed_endpoints,21326
-acl_top,wire_length_um,667983
+acl_top,power_mw,565.088
+acl_top,setup_slack_ns,0.004967
+acl_top,synth_cells,18659
+acl_top,timed_endpoints,21488
+acl_top,wire_length_um,670764

@@ -54,5 +54,9 @@ Router violations                  0                    0
 
 The worst setup path runs from the core reset synchronizer into the control
 logic, and the worst hold path at SS from ``col_out[3]`` of ``u_bank1``
-into the column bus. The whole sign-off run on this database is run
-top_signoff_4.
+into the column bus. The whole sign-off run on this database
+(``make signoff-top``, 10 threads, 63 minutes, excerpt in
+``top_signoff_4.txt``) gave SIGNOFF OPEN: 29 checks pass, DRC, LVS,
+equivalence, gate-level simulation, mutants and the levels check among
+them, and the drop stays open under its pending row that starts with
+'tool:' (4.92% on VDD and 5.08% on VSS at the one node of each bank).

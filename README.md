@@ -33,9 +33,10 @@ two ECO scripts into one, which has run on the bank only (run `bank_eco_4`).
 These
 databases were built stage by stage in build folders that persist between
 sessions, and `make signoff` has not yet been run from a clean checkout. The bank gives
-SIGNOFF PASS. The top passes every check of the sign-off command but the
-drop, which stands open as a fault of the command's model (see Status), and
-flat timing across the hierarchy fails on setup into the banks. All runs are
+SIGNOFF PASS. The top gives SIGNOFF OPEN: it passes every check of the
+sign-off command but the drop, which stands open as a fault of the command's
+model (see Status), and flat timing across the hierarchy fails on setup into
+the banks. All runs are
 recorded in [runs/](runs/runs.rst).
 
 | Target (the specification's limit) | Measured | Run |
@@ -55,7 +56,7 @@ recorded in [runs/](runs/runs.rst).
 | SLVT at most 32% of cells | bank 6.95%, top 7.72% of standard cells | `make check-targets` on `bank_eco_3` and `top_eco_4` |
 | Static IR drop within 3% at 1.25 times peak (0.8% bank, 1.6% top, at peak) | bank 0.58% on VDD and 0.79% on VSS at 68.9 mW; top 1.06% on VDD and 1.02% on VSS at 565 mW (`make ir-top`); sum at 1.25 times peak 2.05% on VDD and 2.26% on VSS (`make ir-sum`). The sign-off command's own top figure (4.92% and 5.08%) draws each bank at one node | `bank_eco_3`, `top_eco_4` |
 | Cells, bank (estimate 23,500) | 20,285 at synthesis | `bank_eco_3` |
-| Cells, top (estimate 14,000) | 18,622 at synthesis (the eight banks not counted) | `top_final_1` |
+| Cells, top (estimate 14,000) | 18,659 at synthesis (the eight banks not counted) | `top_eco_4` |
 | SRAM macros | 136 (16 `fakeram_256x128` and 1 `fakeram7_128x64` in each bank) | `bank_eco_3` |
 | Testbench, coverage, mutants | bank: bench, coverage (100% of lines and branches), mutants (all killed), gate-level simulation and equivalence pass; top: bench 16/16, coverage, gate-level simulation and equivalence pass, mutants 30 of 30 and 19 of 20 caught (survivor 99, argued equivalent in the Caddo-ACL Specification, section 13.3) | `bank_eco_3`, `top_eco_4`; top mutants: clean-clone CI run at commit `c839a17` |
 
