@@ -30,14 +30,13 @@ through two runs of the top's ECO stage), and from the sign-off runs and
 the project's own checks on those databases. The RTL, constraints and
 sign-off configuration have not changed since. Commit `8342b10` merged the
 two ECO scripts into one, which has run on the bank only (run `bank_eco_4`).
-These
-databases were built stage by stage in build folders that persist between
-sessions, and `make signoff` has not yet been run from a clean checkout. The bank gives
-SIGNOFF PASS. The top gives SIGNOFF OPEN: it passes every check of the
-sign-off command but the drop, which stands open as a fault of the command's
-model (see Status), and flat timing across the hierarchy fails on setup into
-the banks. All runs are
-recorded in [runs/](runs/runs.rst).
+These databases were built stage by stage in build folders that persist
+between sessions, and `make signoff` has not yet been run from a clean
+checkout. The bank gives SIGNOFF PASS. The top gives SIGNOFF OPEN: it
+passes every check of the sign-off command but the drop, which stands open
+as a fault of the command's model (see Status), and flat timing across the
+hierarchy fails on setup into the banks. All runs are recorded in
+[runs/](runs/runs.rst).
 
 | Target (the specification's limit) | Measured | Run |
 |---|---|---|
@@ -58,7 +57,7 @@ recorded in [runs/](runs/runs.rst).
 | Cells, bank (estimate 23,500) | 20,285 at synthesis | `bank_eco_3` |
 | Cells, top (estimate 14,000) | 18,659 at synthesis (the eight banks not counted) | `top_eco_4` |
 | SRAM macros | 136 (16 `fakeram_256x128` and 1 `fakeram7_128x64` in each bank) | `bank_eco_3` |
-| Testbench, coverage, mutants | bank: bench, coverage (100% of lines and branches), mutants (all killed), gate-level simulation and equivalence pass; top: bench 16/16, coverage, gate-level simulation and equivalence pass, mutants 30 of 30 and 19 of 20 caught (survivor 99, argued equivalent in the Caddo-ACL Specification, section 13.3) | `bank_eco_3`, `top_eco_4`; top mutants: clean-clone CI run at commit `c839a17` |
+| Testbench, coverage, mutants | bank: bench, coverage (100% of lines and branches), mutants (all killed), gate-level simulation and equivalence pass; top: bench 16/16, coverage, gate-level simulation and equivalence pass, mutants 30 of 30 and 19 of 20 caught (survivor 99, argued equivalent in the Caddo-ACL Specification, section 13.3) | `bank_eco_3`, `top_eco_4` (`top_signoff_4`) |
 
 The SRAMs have a typical view only, so every figure on a path through them,
 and the power and drop figures, are estimates.
