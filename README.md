@@ -108,11 +108,11 @@ figure):
 - The full-table run of the top bench (about 4.5 million cycles) is outside
   the sign-off run list because of its length and passes through
   `make sim-full`.
-- A clean-clone CI run at commit `c839a17` passed all 12 steps in about 22
-  minutes while the top's sign-off ran beside it (the top's mutant check
-  1,313 s), and its flow and early steps passed again in the same clone at
-  commit `8342b10`. The top bench's runs take 44 to 55 s, over the 40 s that
-  the sign-off command asks for.
+- A clean-clone CI run at commit `d8b837d` passed all 12 steps in about 21
+  minutes with little else on the machine, against the aim of 20. The top's
+  mutant check (1,270 s on 13 threads) is the longest step and sets the
+  time. The top bench's runs take 44 to 55 s, over the 40 s that the
+  sign-off command asks for.
 
 ## Using the repository
 
