@@ -83,9 +83,54 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEW_DIR)
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name ${design}_$corner -cell_name $design \
-  [file join $::env(VIEW_DIR) ${design}_$corner.lib]
-puts "write_views: wrote [file join $::env(VIEW_DIR) ${design}_$corner.lib]"
+set liberty [file join $::env(VIEW_DIR) ${design}_$corner.lib]
+write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
+
+# The model's setup and hold checks at the input pins are single figures,
+# taken with a sharp edge at the pin, and the model gives the pins no slew
+# limit, so the top could drive a bank input through any length of wire
+# unchecked. Run top_eco_4 delivered up to 930 ps at the far banks' key
+# pins, which took another 100 ps inside the bank and 300 ps of wire ahead
+# of it, and only flat timing saw it (run flat_timing_4). Every input pin
+# gets the slew limit of the bank's port budget here, so that the top's
+# repair and its sign-off hold the wires to it.
+set view_input_slew 80.0
+set file [open $liberty]
+set text [read $file]
+close $file
+set supplies {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    lappend supplies [$bterm getName]
+  }
+}
+set limited 0
+set lines {}
+set pin ""
+foreach line [split $text \n] {
+  lappend lines $line
+  if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+    if {$pin in $supplies} {
+      set pin ""
+    }
+    continue
+  }
+  if {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
+    lappend lines "${indent}max_transition : $view_input_slew;"
+    incr limited
+    set pin ""
+  } elseif {$pin ne "" && [regexp {direction :} $line]} {
+    set pin ""
+  }
+}
+set inputs [llength [get_ports -filter "direction==input"]]
+if {$limited != $inputs} {
+  error "write_views: gave $limited input pins of $liberty a slew limit, the design has $inputs inputs"
+}
+set file [open $liberty w]
+puts -nonewline $file [join $lines \n]
+close $file
+puts "write_views: wrote $liberty, $limited input pins limited to $view_input_slew ps of slew"
 
 # ----------------------------------------------------------------------------
 # Clock figures
