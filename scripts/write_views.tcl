@@ -93,7 +93,9 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
 # pins, which took another 100 ps inside the bank and 300 ps of wire ahead
 # of it, and only flat timing saw it (run flat_timing_4). Every input pin
 # gets the slew limit of the bank's port budget here, so that the top's
-# repair and its sign-off hold the wires to it.
+# repair and its sign-off hold the wires to it. The clock pin is left to the
+# clock slew limit of the top's tree, which the tree is built for and which
+# sign-off's clock checks judge; repair does not act on clock nets.
 set view_input_slew 80.0
 set file [open $liberty]
 set text [read $file]
@@ -110,7 +112,7 @@ set pin ""
 foreach line [split $text \n] {
   lappend lines $line
   if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
-    if {$pin in $supplies} {
+    if {$pin in $supplies || $pin eq "clk"} {
       set pin ""
     }
     continue
@@ -123,9 +125,9 @@ foreach line [split $text \n] {
     set pin ""
   }
 }
-set inputs [llength [get_ports -filter "direction==input"]]
+set inputs [expr {[llength [get_ports -filter "direction==input"]] - 1}]
 if {$limited != $inputs} {
-  error "write_views: gave $limited input pins of $liberty a slew limit, the design has $inputs inputs"
+  error "write_views: gave $limited input pins of $liberty a slew limit, the design has $inputs inputs besides clk"
 }
 set file [open $liberty w]
 puts -nonewline $file [join $lines \n]
