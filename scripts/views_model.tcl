@@ -57,6 +57,10 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEW_DIR)
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name ${design}_$corner -cell_name $design \
-  [file join $::env(VIEW_DIR) ${design}_$corner.lib]
-puts "views_model: wrote [file join $::env(VIEW_DIR) ${design}_$corner.lib]"
+set liberty [file join $::env(VIEW_DIR) ${design}_$corner.lib]
+write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
+
+# Data inputs get the slew limit of the port budgets.
+source [file join [file dirname [info script]] liberty_limits.tcl]
+set limited [limit_input_slew $liberty]
+puts "views_model: wrote $liberty, $limited input pins limited to $::view_input_slew ps of slew"

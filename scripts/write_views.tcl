@@ -91,48 +91,12 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
 # limit, so the top could drive a bank input through any length of wire
 # unchecked. Run top_eco_4 delivered up to 930 ps at the far banks' key
 # pins, which took another 100 ps inside the bank and 300 ps of wire ahead
-# of it, and only flat timing saw it (run flat_timing_4). Every input pin
-# gets the slew limit of the bank's port budget here, so that the top's
-# repair and its sign-off hold the wires to it. The clock pin is left to the
-# clock slew limit of the top's tree, which the tree is built for and which
-# sign-off's clock checks judge; repair does not act on clock nets.
-set view_input_slew 80.0
-set file [open $liberty]
-set text [read $file]
-close $file
-set supplies {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    lappend supplies [$bterm getName]
-  }
-}
-set limited 0
-set lines {}
-set pin ""
-foreach line [split $text \n] {
-  lappend lines $line
-  if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
-    if {$pin in $supplies || $pin eq "clk"} {
-      set pin ""
-    }
-    continue
-  }
-  if {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent]} {
-    lappend lines "${indent}max_transition : $view_input_slew;"
-    incr limited
-    set pin ""
-  } elseif {$pin ne "" && [regexp {direction :} $line]} {
-    set pin ""
-  }
-}
-set inputs [expr {[llength [get_ports -filter "direction==input"]] - 1}]
-if {$limited != $inputs} {
-  error "write_views: gave $limited input pins of $liberty a slew limit, the design has $inputs inputs besides clk"
-}
-set file [open $liberty w]
-puts -nonewline $file [join $lines \n]
-close $file
-puts "write_views: wrote $liberty, $limited input pins limited to $view_input_slew ps of slew"
+# of it, and only flat timing saw it (run flat_timing_4). The inputs get the
+# slew limit of the bank's port budget (scripts/liberty_limits.tcl), so that
+# the top's repair and its sign-off hold the wires to it.
+source [file join [file dirname [info script]] liberty_limits.tcl]
+set limited [limit_input_slew $liberty]
+puts "write_views: wrote $liberty, $limited input pins limited to $::view_input_slew ps of slew"
 
 # ----------------------------------------------------------------------------
 # Clock figures
