@@ -62,6 +62,107 @@ foreach flop $flops {
 puts [format "Placed %d entry word flops at x %.1f um on the spine" [llength $flops] $word_x]
 
 # ----------------------------------------------------------------------------
+# Broadcast registers at the middle of each half
+# ----------------------------------------------------------------------------
+
+# Each half's broadcast registers (u_broadcast_west, u_broadcast_east: the
+# key, its valid flag and the bank resets of the half) stand at the middle
+# of their half of the spine (Caddo-ACL Specification, sections 3 and
+# 12.4), so that the key runs at most about 390 um on each side of them.
+# Left to the placer, both copies went to the spine centre beside the key
+# input register (medians at x = 776 and 833 um, run top_eco_4), the west
+# key then ran about 600 um through ten buffers to u_bank0, and the tree
+# builder hung the west copy on the east hub, which shares only the root
+# with the west banks: flat setup into the banks missed by 20 ps with the
+# slew limit at the bank pins (run top_eco_5). The flops are placed in a
+# block of rows on the spine middle, centred on the channel between the
+# half's two bank columns, and held firm through placement like the entry
+# word. cts_plan.tcl frees them.
+set broadcast_per_row 14
+foreach {half column} {west 0 east 2} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match "u_broadcast_${half}/*" [$inst getName]]
+        && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  if {[llength $flops] < 129} {
+    error "found [llength $flops] flops of u_broadcast_$half, expected the 128 key bits, the valid flag and the bank resets"
+  }
+  lassign [bank_box $column [expr {double([$master getWidth]) / $dbu}] $bank_height] west_edge
+  lassign [bank_box [expr {$column + 1}] [expr {double([$master getWidth]) / $dbu}] $bank_height] - - east_edge
+  set middle_x [expr {($west_edge + $east_edge) / 2}]
+
+  # Rows centred on the spine middle
+  set count [llength $flops]
+  set row_count [expr {($count + $broadcast_per_row - 1) / $broadcast_per_row}]
+  set block_rows {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    lappend block_rows [list $y $row]
+  }
+  set block_rows [lsort -integer -index 0 $block_rows]
+  set first 0
+  foreach entry $block_rows {
+    if {[lindex $entry 0] >= round(($spine_middle - $row_count * $::top(row_height) / 2) * $dbu)} {
+      break
+    }
+    incr first
+  }
+
+  # Cells already placed on those rows (the tap cells of the channel
+  # between the bank columns), as {y x_min x_max}
+  set low_y  [lindex $block_rows $first 0]
+  set high_y [lindex $block_rows [expr {$first + $row_count - 1}] 0]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] >= $low_y && [$box yMin] <= $high_y} {
+      lappend taken [list [$box yMin] [$box xMin] [$box xMax]]
+    }
+  }
+
+  set flop_width [[[lindex $flops 0] getMaster] getWidth]
+  set block_width [expr {$broadcast_per_row * 2 * $flop_width}]
+  set index 0
+  set row_index -1
+  foreach flop $flops {
+    if {$index % $broadcast_per_row == 0} {
+      incr row_index
+      lassign [lindex $block_rows [expr {$first + $row_index}]] y row
+      lassign [$row getOrigin] row_x row_y
+      set x [expr {round($middle_x * $dbu) - $block_width / 2}]
+      set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
+    }
+    # Next free spot on the row, past any placed cell that it would overlap
+    set width [[$flop getMaster] getWidth]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach box $taken {
+        lassign $box box_y box_low box_high
+        if {$box_y == $y && $x < $box_high && $x + $width > $box_low} {
+          set x [expr {$row_x + (($box_high - $row_x + $site_width - 1) / $site_width) * $site_width}]
+          set moved 1
+        }
+      }
+    }
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x $y
+    $flop setPlacementStatus FIRM
+    lappend taken [list $y $x [expr {$x + $width}]]
+    set x [expr {$x + 2 * $flop_width}]
+    incr index
+  }
+  puts [format "Placed %d flops of u_broadcast_%s at x %.1f um on the spine, %d rows" \
+    $count $half $middle_x $row_count]
+}
+
+# ----------------------------------------------------------------------------
 # Scan enable
 # ----------------------------------------------------------------------------
 
