@@ -15,7 +15,8 @@ reviewed in the same way. R13 to R16 come from the review of the changes
 made after the first full pass to GDS (latency 10 with the half merge
 stage, the control reset register, the outlines at RTL freeze, the wider top
 grid and the SRAM power for IR). For each of them the test or run was
-written first and run on the design as it stood.
+written first and run on the design as it stood. R17 was found by reading
+the worst paths of flat timing run flat_timing_4.
 
 The findings are listed in the following table. The fix column gives the
 change now in the Caddo-ACL Specification or the Caddo-ACL Interface, or the
@@ -216,8 +217,18 @@ reason why there is none. The top testbench runs are those of
        the banks' key registers. The west broadcast key registers, placed
        at the spine centre, hang on the east hub and share only the root
        with their banks, and the launch clock comes 113 to 137 ps
-       after the capture clock on every failing path. The finding stays
-       open in the pending list.
+       after the capture clock on every failing path. Most of the miss
+       was a slew that neither level checked (R17): with the slew limit at
+       the bank pins, setup into the banks missed by 20.0 ps at SS (run
+       top_eco_5). Both copies of the broadcast registers stood at the
+       spine centre, not at the middle of their halves as the floorplan of
+       the Caddo-ACL Specification (sections 2 and 4.1) has them. Placed there
+       (run top_final_4), each half's broadcast flops hang on their own
+       hub (46.8 ps of CRPR against 68.5 ps of clock OCV at the west
+       banks) and setup into the banks passes flat with +47.3 ps; that
+       database still has misses of the top's own, before its ECO stage.
+       The finding stays open in the pending list until flat timing passes
+       on a signed-off top.
    * - R14
      - The sign-off configuration added the specification's 2.0 and 0.8 mW to
        each SRAM's own Liberty power, which is already about 2.8 mW at
@@ -290,3 +301,23 @@ reason why there is none. The top testbench runs are those of
        ``basic``, ``chain``, ``overlap``, ``core_reset``, ``resets_min`` and
        ``murphi`` fail on the same rule. On the RTL of commit ``57e6c0e``
        every run passes.
+   * - R17
+     - A wire into a bank input that the top leaves unbuffered. The bank's
+       timing views give its inputs single setup and hold figures, taken
+       with a sharp edge at the pin, and no slew limit, so neither the
+       top's repair nor its sign-off checks the slew at a bank pin. On run
+       top_eco_4, 608 bank input pins saw over 80 ps at SS, and the key
+       pins of the far banks up to 930 ps, at the end of about 230 um of
+       wire from one buffer to two banks. Flat timing counts about 300 ps
+       of that wire and 100 ps more in the bank's first cell, which the
+       levels' own runs do not see.
+     - high
+     - Each data and scan input of the bank's views carries a slew limit
+       of 80 ps (``max_transition``), so that the top's repair buffers
+       those wires and its sign-off checks them (Caddo-ACL Specification,
+       section 12.4.1). The hand-off views of both levels carry the same
+       limit.
+     - the top's sign-off slew check at every bank pin, and
+       ``make flat-timing``. With the limit in the views, run top_eco_4
+       shows 608 slew violations at the bank pins, and the ECO stage
+       repaired them to none (runs top_eco_5 and top_eco_6).

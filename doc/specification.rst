@@ -1253,6 +1253,17 @@ input may arrive until 982.2 ps after the clock edge and must not change
 before 382.2 ps, and an output must reach the pin within 782.2 ps of the
 edge that launched it.
 
+The bank's timing views give each data and scan input a slew limit of
+80 ps (``max_transition``), which the top's repair and its sign-off hold the
+wires into the bank to at every corner. The views' setup and hold figures at
+an input are single numbers, taken with a sharp edge at the pin, and the
+bank's own run drives its inputs from the BUFx2 of its constraints, so a
+slower edge adds delay inside the bank that only flat timing sees. Without
+the limit the top brought up to 930 ps of slew to the key pins of the far
+banks, through about 230 um of unbuffered wire (run top_eco_4), which cost
+about 300 ps of wire and 100 ps inside the bank (run flat_timing_4). The
+clock pin is held by the clock slew limit of the top's tree instead.
+
 Section 12.7 sets the top's share from the top's own arrival and required
 times at the bank pins. They were taken with the banks timed flat in the top
 (run flat_timing_3, on runs top_final_1 and bank_final_2). For each pin group

@@ -67,8 +67,8 @@ puts [format "Placed %d entry word flops at x %.1f um on the spine" [llength $fl
 
 # Each half's broadcast registers (u_broadcast_west, u_broadcast_east: the
 # key, its valid flag and the bank resets of the half) stand at the middle
-# of their half of the spine (Caddo-ACL Specification, sections 3 and
-# 12.4), so that the key runs at most about 390 um on each side of them.
+# of their half of the spine (Caddo-ACL Specification, sections 2 and
+# 4.1), so that the key runs at most about 390 um on each side of them.
 # Left to the placer, both copies went to the spine centre beside the key
 # input register (medians at x = 776 and 833 um, run top_eco_4), the west
 # key then ran about 600 um through ten buffers to u_bank0, and the tree
