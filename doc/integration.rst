@@ -145,7 +145,11 @@ Each input delay is the time that the driving side takes of the cycle, and
 each output delay the time that the receiving side takes, both counted from
 the mean clock arrival at the block's registers (section 3.2). Every input
 is assumed driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with
-5 fF.
+5 fF. The Liberty views give every data and scan input a slew limit of
+80 ps (``max_transition``); their setup and hold figures at an input are
+single numbers taken with a sharp edge, so a slower edge at the pin is
+not covered by them. The clock inputs are left to the chip's clock slew
+limit.
 
 ==========================================  =========  ===============  ===============
 Ports                                       Clock      func             shift

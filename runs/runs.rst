@@ -56,4 +56,8 @@ bank_eco_3      acl_bank   sign-off        +24.8      0           +6.4       0  
 top_eco_3       acl_top    ECO, routed     -1.0 (f)   not read    -4.0 (f)   0         0           not read
 top_eco_4       acl_top    sign-off        +5.0       0           +11.9      0         0           4,398
 flat_timing_4   both       flat timing     -89.3      not read    +3.0       not run   not run     not read
+top_eco_5       acl_top    ECO, stopped    -0.8       -2.7        +7.0       0         0           not read
+top_eco_6       acl_top    sign-off        +9.6       0           +9.3       0         0           4,512
+flat_timing_5   both       flat timing     -7.6       not read    +1.0       not run   not run     not read
+top_final_4     acl_top    timing checks   -50.6      -6,145      -7.9       0         not run     not read
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========

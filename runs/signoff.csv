@@ -18,7 +18,7 @@ acl_top,bench_chain_start_ns,4975
 acl_top,bench_cycles,13498
 acl_top,bench_latency_cycles,10
 acl_top,bench_lookup_rate_permille,875
-acl_top,cell_area_um2,3989.18
+acl_top,cell_area_um2,4102.87
 acl_top,core_area_um2,485466
 acl_top,die_area_um2,486640
 acl_top,excepted_endpoints,1450

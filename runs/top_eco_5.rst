@@ -2,9 +2,9 @@
 .. top_eco_5.rst    Top level, ECO run with the slew limit at the bank pins
 .. ============================================================================
 
-=============================================================
+===========================================================
 Run top_eco_5: ECO run with the slew limit at the bank pins
-=============================================================
+===========================================================
 
 Cause
 -----

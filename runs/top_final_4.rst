@@ -2,9 +2,9 @@
 .. top_final_4.rst    Top level rebuilt with the broadcast registers placed
 .. ============================================================================
 
-==================================================================
+================================================================
 Run top_final_4: top rebuilt with the broadcast registers placed
-==================================================================
+================================================================
 
 Cause
 -----

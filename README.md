@@ -11,7 +11,7 @@ seven lookups in eight cycles with a latency of ten cycles.
 
 ![Routed top level](runs/acl_top_routed.png)
 
-The routed top (run `top_eco_4`, 1,580 x 308 um): two rows of four
+The routed top (run `top_eco_6`, 1,580 x 308 um): two rows of four
 hardened banks along the spine, the top's cells and wiring in the spine,
 the key pins over the north row at the centre and the result pins on the
 south edge. The routed bank (run `bank_eco_3`, 380 x 135 um) is in
@@ -23,41 +23,47 @@ maps of the flow's own analysis stand beside them.
 
 ## Targets and results
 
-The figures come from the databases that the flow and ECO stages of commit
-`cb07bcd` built: the bank of run `bank_eco_3` (run `bank_final_5` through
-the bank's ECO stage) and the top of run `top_eco_4` (run `top_final_3`
-through two runs of the top's ECO stage), and from the sign-off runs and
-the project's own checks on those databases. The RTL, constraints and
-sign-off configuration have not changed since. Commit `8342b10` merged the
-two ECO scripts into one, which has run on the bank only (run `bank_eco_4`).
-These databases were built stage by stage in build folders that persist
-between sessions, and `make signoff` has not yet been run from a clean
-checkout. The bank gives SIGNOFF PASS. The top gives SIGNOFF OPEN: it
-passes every check of the sign-off command but the drop, which stands open
-as a fault of the command's model (see Status), and flat timing across the
-hierarchy fails on setup into the banks. All runs are recorded in
-[runs/](runs/runs.rst).
+The figures come from the databases that the flow and ECO stages built:
+the bank of run `bank_eco_3` (run `bank_final_5` through the bank's ECO
+stage, commit `cb07bcd`) and the top of run `top_eco_6` (run `top_final_3`
+through four runs of the top's ECO stage, the last two on the bank views of
+commit `717f3b0`, which give the bank's inputs an 80 ps slew limit), and
+from the sign-off runs and the project's own checks on those databases.
+The RTL, constraints and sign-off configuration have not changed since.
+Commit `7b2faa7` then changed the top's placement (the broadcast registers
+at the middle of their halves); the rebuilt top (run `top_final_4`) is
+routed but not yet closed, and its figures are not in this table. These
+databases were built stage by stage in build folders that persist between
+sessions, and `make signoff` has not yet been run from a clean checkout.
+The bank gives SIGNOFF PASS. On the top, the whole sign-off run passed
+every check but the drop, which stands open as a fault of the command's
+model (see Status), and the record of figures, which the run found moved
+by the new top and which was then renewed (`--only size,placement
+--record`); a whole run after the renewal has not finished. Flat timing
+across the hierarchy fails on setup into the banks by 7.6 ps. All runs are
+recorded in [runs/](runs/runs.rst).
 
 | Target (the specification's limit) | Measured | Run |
 |---|---|---|
 | Core clock 1.0 GHz at SS, bank | setup +24.8 ps at SS; hold +6.4 ps at FF, +22.3 ps at TT, +38.1 ps at SS, both modes | `bank_eco_3` ([excerpt](runs/bank_signoff_4.txt)) |
-| Core clock 1.0 GHz at SS, top | setup +5.0 ps at SS; hold +11.9 ps at FF, +18.2 ps at TT, +12.8 ps at SS, both modes | `top_eco_4` ([excerpt](runs/top_signoff_4.txt)) |
-| Core clock across the hierarchy (flat) | hold passes (+3.0 ps at SS, +7.6 ps at FF); setup -89.3 ps at SS into the key register of `u_bank3`, and -40.0 ps into the west banks, whose broadcast key registers hang on the east hub and share only the tree's root with them | `make flat-timing` (`flat_timing_4`) |
-| Port-register skew at most 50 ps | bank 38.3 ps at SS, 35.4 ps at TT, 35.0 ps at FF; top 34.1 ps at SS | `bank_eco_3`, `top_eco_4` |
-| Register port 100 MHz, scan shift 100 MHz | constrained; the sdc check passes at both levels in both modes | `bank_eco_3`, `top_eco_4` |
-| Uncertainty 30/8 ps; key 450/400 ps; result 400 ps; register port 5 ns | in the constraints; sdc check passes | `bank_eco_3`, `top_eco_4` |
+| Core clock 1.0 GHz at SS, top | setup +9.6 ps at SS; hold +9.3 ps at FF, +14.8 ps at TT, +13.6 ps at SS, both modes | `top_eco_6` ([excerpt](runs/top_signoff_5.txt)) |
+| Core clock across the hierarchy (flat) | hold passes (+1.0 ps at SS, +7.6 ps at FF); setup -7.6 ps at SS into the key register of `u_bank0`, whose broadcast register stands at the spine centre and shares only the tree's root with it. With the broadcast registers at the middle of their halves, setup into the banks passes (+47.3 ps, run `top_final_4`, before its ECO stage) | `make flat-timing` (`flat_timing_5`) |
+| Slew at the bank inputs at most 80 ps (the bank's port budget) | worst 63.5 ps at SS at `u_bank5/lk_key[74]`; 608 pins were over on run `top_eco_4`, before the limit stood in the bank's views | `top_eco_6` |
+| Port-register skew at most 50 ps | bank 38.3 ps at SS, 35.4 ps at TT, 35.0 ps at FF; top 38.0 ps at SS, 27.2 ps at TT, 21.0 ps at FF | `bank_eco_3`, `top_eco_6` |
+| Register port 100 MHz, scan shift 100 MHz | constrained; the sdc check passes at both levels in both modes | `bank_eco_3`, `top_eco_6` |
+| Uncertainty 30/8 ps; key 450/400 ps; result 400 ps; register port 5 ns | in the constraints; sdc check passes | `bank_eco_3`, `top_eco_6` |
 | Key-to-result latency at most 10 cycles | 10 cycles (`bench_latency_cycles`) | top bench, workload run |
 | Seven lookups in eight cycles | 875 per 1,000 cycles | top bench, workload run |
 | Bank utilization 53% | 54.3% (cells and macros over the core) | `make check-targets` on `bank_eco_3` |
-| Outlines at RTL freeze (the specification's goals) | bank 51,300 um2 (380 x 135 um), top 486,640 um2 (1,580 x 308 um) | `bank_eco_3`, `top_eco_4` |
-| Channels between banks at most 12 um | 10 um | `make check-targets` on `top_eco_4` |
-| Banks M1 to M6, top M1 to M7, M8 and M9 power only | both levels: no signal above their top layer, no router violation, DRC and LVS pass | `bank_eco_3`, `top_eco_4` |
-| SLVT at most 32% of cells | bank 6.95%, top 7.72% of standard cells | `make check-targets` on `bank_eco_3` and `top_eco_4` |
-| Static IR drop within 3% at 1.25 times peak (0.8% bank, 1.6% top, at peak) | bank 0.58% on VDD and 0.79% on VSS at 68.9 mW; top 1.06% on VDD and 1.02% on VSS at 565 mW (`make ir-top`); sum at 1.25 times peak 2.05% on VDD and 2.26% on VSS (`make ir-sum`). The sign-off command's own top figure (4.92% and 5.08%) draws each bank at one node | `bank_eco_3`, `top_eco_4` |
+| Outlines at RTL freeze (the specification's goals) | bank 51,300 um2 (380 x 135 um), top 486,640 um2 (1,580 x 308 um) | `bank_eco_3`, `top_eco_6` |
+| Channels between banks at most 12 um | 10 um | `make check-targets` on `top_eco_6` |
+| Banks M1 to M6, top M1 to M7, M8 and M9 power only | both levels: no signal above their top layer, no router violation, DRC and LVS pass | `bank_eco_3`, `top_eco_6` |
+| SLVT at most 32% of cells | bank 6.95%, top 8.63% of standard cells | `make check-targets` on `bank_eco_3` and `top_eco_6` |
+| Static IR drop within 3% at 1.25 times peak (0.8% bank, 1.6% top, at peak) | bank 0.58% on VDD and 0.79% on VSS at 68.9 mW; top 1.06% on VDD and 1.02% on VSS at 566 mW (`make ir-top`); sum at 1.25 times peak 2.05% on VDD and 2.27% on VSS (`make ir-sum`). The sign-off command's own top figure (4.92% and 5.08%) draws each bank at one node | `bank_eco_3`, `top_eco_6` |
 | Cells, bank (estimate 23,500) | 20,285 at synthesis | `bank_eco_3` |
-| Cells, top (estimate 14,000) | 18,659 at synthesis (the eight banks not counted) | `top_eco_4` |
+| Cells, top (estimate 14,000) | 18,659 at synthesis (the eight banks not counted) | `top_eco_6` |
 | SRAM macros | 136 (16 `fakeram_256x128` and 1 `fakeram7_128x64` in each bank) | `bank_eco_3` |
-| Testbench, coverage, mutants | bank: bench, coverage (100% of lines and branches), mutants (all killed), gate-level simulation and equivalence pass; top: bench 16/16, coverage, gate-level simulation and equivalence pass, mutants 30 of 30 and 19 of 20 caught (survivor 99, argued equivalent in the Caddo-ACL Specification, section 13.3) | `bank_eco_3`, `top_eco_4` (`top_signoff_4`) |
+| Testbench, coverage, mutants | bank: bench, coverage (100% of lines and branches), mutants (all killed), gate-level simulation and equivalence pass; top: bench 16/16, coverage, gate-level simulation and equivalence pass, mutants 30 of 30 and 19 of 20 caught (survivor 99, argued equivalent in the Caddo-ACL Specification, section 13.3) | `bank_eco_3`, `top_eco_6` (`top_signoff_5`) |
 
 The SRAMs have a typical view only, so every figure on a path through them,
 and the power and drop figures, are estimates.
@@ -70,38 +76,50 @@ ordering, the Python reference model and its cases, the RTL of both levels
 findings R15 and R16 as its last changes), both testbenches with their
 workload, mutant and coverage checks, the constraints of both modes, the
 flow of both levels to GDS with an ECO stage each, and the hand-off views
-(`make views` on the final databases passes its read-back checks). The bank
-is signed off (SIGNOFF PASS, run `bank_eco_3`). The top passes every check
-of the sign-off command apart from the drop, and the project's own checks
-pass apart from flat timing: `make scan-shift`, `make check-targets`,
-`make ir-top` and `make ir-sum` pass on the final databases.
+(`make views` on the final databases passes its read-back checks; the top's
+again on run `top_eco_6`). The bank is signed off (SIGNOFF PASS, run
+`bank_eco_3`). The bank's timing views now give its data and scan inputs an
+80 ps slew limit (review finding R17), which the top's repair and sign-off
+hold the wires to. The top passes every check of the sign-off command apart
+from the drop (run `top_eco_6`), and the project's own checks pass apart
+from flat timing: `make scan-shift`, `make check-targets`, `make ir-top`
+and `make ir-sum` pass on the final databases.
 
 Open, and not signed off (each miss stands in `signoff/pending` with its
 figure):
 
 - Drop at the top: the sign-off analysis of signoff 1.6d still draws each
   bank's power from one node at the bank's centre, and reads 4.92% and
-  5.08% there (pending row starting with 'tool:'). `make ir-top`, which
-  spreads each bank's current over its straps as the bank's own analysis
-  draws it, stands in and passes with 1.06% and 1.02% against 1.6%. The top
-  is therefore SIGNOFF OPEN, not signed off.
-- Flat timing across the hierarchy (`flat_timing_4`): setup into the banks'
-  key registers misses by up to 89.3 ps at SS. The west half's broadcast key
-  registers stand at the spine centre, and the tree builder hung them on
-  the east hub, so they share only the root of the tree with the west banks.
-  On every failing path the launch clock comes 113 to 137 ps after the
-  capture clock. Each level's own run passes these paths, so the port
-  budgets do not cover the clock OCV and skew that the flat paths see.
-  Hanging each half's broadcast registers on its own hub by name, and giving
-  the banks' key registers a later clock within the port skew limit, need
-  the top's clock tree built again.
+  5.08% there (pending row starting with 'tool:'; tried again
+  on runs `top_eco_4` and `top_eco_6`). `make ir-top`, which spreads each
+  bank's current over its straps as the bank's own analysis draws it,
+  stands in and passes. The top is therefore not signed off.
+- The top's whole sign-off run on `top_eco_6` also failed the record check,
+  because the new top moved its cell area by more than 2% from the
+  recorded figure; the record was renewed with `--only size,placement
+  --record`, and a whole run after the renewal has not finished.
+- Flat timing across the hierarchy (`flat_timing_5`): setup into the key
+  register of `u_bank0` misses by 7.6 ps at SS (-89.3 ps before the slew
+  limit at the bank pins, run `flat_timing_4`). Both copies of the
+  broadcast registers stand at the spine centre, so the west key runs to
+  the far west banks and the west copy hangs on the east hub of the tree,
+  sharing only its root with the west banks (19.3 ps of CRPR against
+  97.4 ps of clock OCV). The flow now places the broadcast registers at the
+  middle of their halves, as the specification does. The top rebuilt that
+  way (run `top_final_4`, commit `7b2faa7`) passes setup into the banks
+  flat with +47.3 ps, but before its ECO stage it misses the top's own
+  setup (-50.6 ps), hold (-13.0 ps at SS), slew (12 pins) and two clock
+  items (88.6 ps of clock slew at TT on `u_col_bus.read_delay[23]`, which
+  stands far from its leaf, and 70.7 ps of port skew at
+  `u_reset.u_sync_reset.q`). Its ECO stage was started and stopped
+  unfinished. The half merge registers also stand at the spine centre
+  (stage 8: +55.0 ps flat).
+- The specification's clock OCV budget (section 12.4) and the bank port
+  budgets (section 12.4.1) still carry the figures of run `flat_timing_3`.
 - `make signoff` from a clean checkout (which now runs both ECO stages) has
-  not been run on this commit, and release 1.0 has not been made. The final
-  databases were built stage by stage: the ECO stages' last comparison ran
-  to its end only in runs `top_eco_4` and `bank_eco_4`, since the script was
-  edited while the earlier ECO runs went on (runs `bank_eco_3` and
-  `top_eco_3`). `make signoff` runs each ECO stage once, and the top needed
-  two runs here. The merged ECO script has run on the bank only.
+  not been run, and release 1.0 has not been made. The final databases were
+  built stage by stage. `make signoff` runs each ECO stage once, and the top
+  needed four runs here (two on the old bank views, two on the new).
 - The bank's drop on VSS rose from 0.52% to 0.79% against its 0.8% after
   the ECO stage, at a hold buffer of the logic strip that was there before
   it. The cause of the rise was not found.
@@ -111,8 +129,9 @@ figure):
 - A clean-clone CI run at commit `d8b837d` passed all 12 steps in about 21
   minutes with little else on the machine, against the aim of 20. The top's
   mutant check (1,270 s on 13 threads) is the longest step and sets the
-  time. The top bench's runs take 44 to 55 s, over the 40 s that the
-  sign-off command asks for.
+  time; in it the two `spread` runs take 130 to 148 s each on the mutant
+  build, against 19 s or less for every other run. The top bench's runs
+  take 44 to 55 s, over the 40 s that the sign-off command asks for.
 
 ## Using the repository
 
