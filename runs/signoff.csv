@@ -23,11 +23,11 @@ acl_top,core_area_um2,485466
 acl_top,die_area_um2,486640
 acl_top,excepted_endpoints,1450
 acl_top,exceptions,10
-acl_top,hold_slack_ns,0.011882
+acl_top,hold_slack_ns,0.009282
 acl_top,max_delays_ns,1
 acl_top,period_ns,1
-acl_top,power_mw,565.088
-acl_top,setup_slack_ns,0.004967
+acl_top,power_mw,566.013
+acl_top,setup_slack_ns,0.009615
 acl_top,synth_cells,18659
 acl_top,timed_endpoints,21488
-acl_top,wire_length_um,670764
+acl_top,wire_length_um,672281

@@ -34,10 +34,12 @@ but two: ``ir``, open under its pending row that starts with 'tool:'
 (4.92% on VDD and 5.08% on VSS at the one node of each bank), and
 ``record``, since the top's cell area (4,102.9 um2) had moved more than 2%
 from the figure recorded for run top_eco_4 (3,989.2 um2). The moved
-figures were then recorded with ``--only size,placement --record`` (run
-top_signoff_5, both runs in the excerpt ``top_signoff_5.txt``). A whole
-run with ``--record`` (``make signoff-top``, 8 threads) was started after
-it. The timing items of the whole run::
+figures were then recorded with ``--only size,placement --record``, and
+the whole run with ``--record`` (``make signoff-top``, 8 threads, 77
+minutes, run top_signoff_5, excerpt ``top_signoff_5.txt``) gave SIGNOFF
+OPEN: 29 checks pass, DRC, LVS, equivalence, gate-level simulation,
+mutants (30 of 30 and 19 of 20) and the levels check among them, and only
+the drop stays open under its 'tool:' row. The timing items::
 
     PASS  slack        setup +9.6 ps at SS (key_data[16] to the key input register),
                        hold +13.6 ps at SS, +14.8 ps at TT, +9.3 ps at FF
