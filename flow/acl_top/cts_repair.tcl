@@ -452,6 +452,27 @@ foreach bank $::bank_clock_pins {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Far registers onto a near leaf
+# ----------------------------------------------------------------------------
+
+# In run top_final_4 the builder left registers up to 143 um from the buffer
+# that fed them: u_col_bus.read_delay[23] hung on a leaf 336 um to its west
+# through three of the builder's clock-net repair buffers (88.6 ps of clock
+# slew at TT against 60), four u_cmd.slot registers stood 75 um from their
+# leaf (72.6 ps), and the reset synchronizer of the register port 119 um
+# from its branch buffer (70.6 ps). Each register more than 45 um from its
+# driver moves onto the nearest leaf of its own clock domain within 45 um;
+# where there is none, its leaf buffer is copied beside it, on the same
+# input net, so it keeps a leaf's arrival. On that database 29 registers
+# moved, 2 repair buffers were left without a load and removed, and 5
+# copies were made.
+set tree_nets [concat [clock_tree_nets [$block findNet clk]] [clock_tree_nets [$block findNet reg_clk]]]
+lassign [rehang_far_registers $tree_nets 45.0] moved removed
+puts "Moved $moved far registers onto a near leaf, removed $removed repeaters left without a load"
+set tree_nets [concat [clock_tree_nets [$block findNet clk]] [clock_tree_nets [$block findNet reg_clk]]]
+puts "Copied [copy_far_leaf_buffers $tree_nets 45.0] leaf buffers beside far registers"
+
+# ----------------------------------------------------------------------------
 # Stray registers on their own leaf buffer
 # ----------------------------------------------------------------------------
 
