@@ -70,12 +70,19 @@ early-top:
 # stage and its views, the top to GDS and its ECO stage, the sign-off
 # command on each level, and the project's own checks. It takes hours and
 # runs outside CI. Every step runs, and the target fails if any step failed.
-SIGNOFF_STEPS := acl_bank-final acl_bank-eco acl_bank-views acl_top-bumps acl_top-final acl_top-eco \
-                 signoff-bank signoff-top scan-shift flat-timing check-targets ir-top ir-sum
+# The bank's sign-off needs only the bank, so it runs beside the top's flow
+# on SIGNOFF_BANK_THREADS cores (the flow takes FLOW_CORES), and the top's
+# sign-off, whose levels check reads the bank's run, waits for it.
+SIGNOFF_BANK_THREADS ?= 6
+SIGNOFF_STEPS := acl_bank-final acl_bank-eco acl_bank-views bg:signoff-bank \
+                 acl_top-bumps acl_top-final acl_top-eco wait:signoff-bank \
+                 signoff-top scan-shift flat-timing check-targets ir-top ir-sum
 
 .PHONY: signoff signoff-bank signoff-top
 signoff:
-	CI_LOG_DIR=build/signoff/steps VIEW_SOURCE=6_final bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
+	CI_LOG_DIR=build/signoff/steps VIEW_SOURCE=6_final \
+	  CI_BACKGROUND_MAKE='THREADS=$(SIGNOFF_BANK_THREADS)' \
+	  bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
 # The top's levels check reads the bank's run from build/signoff/acl_bank.
 signoff-bank:

@@ -37,7 +37,33 @@ for step in "${background[@]}"; do
     pids[$step]=$!
 done
 
+# A step written bg:STEP starts STEP there in the background, with
+# CI_BACKGROUND_MAKE, and wait:STEP waits for it and counts it. A step
+# started so and never waited for is waited for at the end.
 for step in "$@"; do
+    case "$step" in
+    bg:*)
+        step=${step#bg:}
+        starts[$step]=$(date +%s)
+        make -s "${background_make[@]}" "$step" >"${log_dir}/${step}.log" 2>&1 &
+        pids[$step]=$!
+        background+=("$step")
+        continue
+        ;;
+    wait:*)
+        step=${step#wait:}
+        if [ -z "${pids[$step]:-}" ]; then
+            echo "ci_steps: wait:$step names no step started in the background" >&2
+            failed=$((failed + 1))
+            failures+=("wait:$step")
+            continue
+        fi
+        wait "${pids[$step]}"
+        count "$step" $? "${starts[$step]}"
+        pids[$step]=done
+        continue
+        ;;
+    esac
     if [ -n "${pids[$step]:-}" ]; then
         continue
     fi
@@ -47,6 +73,9 @@ for step in "$@"; do
 done
 
 for step in "${background[@]}"; do
+    if [ "${pids[$step]}" = done ]; then
+        continue
+    fi
     wait "${pids[$step]}"
     count "$step" $? "${starts[$step]}"
 done
