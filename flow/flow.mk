@@ -76,6 +76,10 @@ ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN  ?= 5
 ECO_SLEW_MARGIN  ?= 20
 
+# Passes of the ECO stage at most: a pass that leaves a miss hands its
+# result to the next (flow/common/eco.tcl).
+ECO_PASSES       ?= 2
+
 # level, folder of the routed database, work folder, then the setup, hold
 # and slew margins
 define eco_recipe
@@ -83,9 +87,14 @@ define eco_recipe
 	rm -rf $(3)/results/asap7/$(1)/eco $(3)/logs/asap7/$(1)/eco $(3)/reports/asap7/$(1)/eco
 	mkdir -p $(3)/results/asap7/$(1)/eco
 	cp $(2)/5_route.odb $(2)/5_route.sdc $(3)/results/asap7/$(1)/eco/
-	$(call flow_make,$(1),eco) WORK_HOME=$(abspath $(3)) RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(4) ECO_HOLD_MARGIN=$(5) ECO_SLEW_MARGIN=$(6) run
-	grep -q "^ECO: done" $(3)/logs/asap7/$(1)/eco/5_4_eco.log
+	pass=1; stem=5_4_eco; while true; do \
+	  $(call flow_make,$(1),eco) WORK_HOME=$(abspath $(3)) RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl \
+	    RUN_LOG_NAME_STEM=$$stem ECO_PASS=$$pass ECO_PASSES=$(ECO_PASSES) \
+	    ECO_SETUP_MARGIN=$(4) ECO_HOLD_MARGIN=$(5) ECO_SLEW_MARGIN=$(6) run || exit 1; \
+	  grep -q "^ECO: done" $(3)/logs/asap7/$(1)/eco/$$stem.log || exit 1; \
+	  grep -q "^ECO: another pass" $(3)/logs/asap7/$(1)/eco/$$stem.log || break; \
+	  pass=$$((pass + 1)); stem=5_4_eco_pass$$pass; \
+	done
 	$(call flow_make,$(1),eco) WORK_HOME=$(abspath $(3)) do-finish do-gds
 	$(if $(filter build/$(1),$(3)),$(call flow_link,$(1),eco))
 endef

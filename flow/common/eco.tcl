@@ -4,7 +4,8 @@
 
 # Sourced by the eco.tcl of each level in the ORFS environment of the eco
 # variant, on a copy of the routed database, and writes 5_route.odb again
-# for the finishing steps. A second run repairs the result of the first.
+# for the finishing steps. The make rule runs it up to ECO_PASSES times,
+# each pass (ECO_PASS) on the result of the one before, while misses remain.
 # The level may name a script of its own to run ahead of the repair
 # (eco_level_steps) and one that sets up global routing (eco_route_setup).
 
@@ -23,6 +24,14 @@ set block         [ord::get_db_block]
 set setup_margin  $::env(ECO_SETUP_MARGIN)
 set hold_margin   $::env(ECO_HOLD_MARGIN)
 set slew_margin   $::env(ECO_SLEW_MARGIN)
+set eco_pass      [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set eco_passes    [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 1}]
+if {$eco_pass < 1 || $eco_pass > $eco_passes} {
+  error "ECO: pass $eco_pass of $eco_passes"
+}
+# Reports and logs of a later pass carry its number.
+set ::eco_tag [expr {$eco_pass > 1 ? "_pass$eco_pass" : ""}]
+puts "ECO: pass $eco_pass of at most $eco_passes"
 
 # ----------------------------------------------------------------------------
 # Net names
@@ -56,7 +65,7 @@ if {$renamed > 0} {
 # parasitics. Returns setup and hold slack at each corner in ps and the count
 # of slew violators.
 proc eco_extract {name} {
-  set spef [file join $::env(RESULTS_DIR) eco_$name.spef]
+  set spef [file join $::env(RESULTS_DIR) eco_$name$::eco_tag.spef]
   set commands [list \
     "read_db [file join $::env(RESULTS_DIR) 5_route.odb]" \
     "define_process_corner -ext_model_index 0 X" \
@@ -242,7 +251,7 @@ append_env_var res_aware ENABLE_RESISTANCE_AWARE -resistance_aware 0
 # too high). Allowed, it ends with GRT-0115, and the detailed router cleared
 # the congested gcells.
 global_route -end_incremental {*}$res_aware -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$::eco_tag.rpt
 
 set unguided 0
 dict for {name net} $touched {
@@ -271,7 +280,7 @@ write_db $route_db
 
 proc run_session {name commands} {
   set lines [list [list read_db $::route_db] {set block [ord::get_db_block]}]
-  foreach variable {route_db result changed_names route_args} {
+  foreach variable {route_db result changed_names route_args eco_tag} {
     lappend lines [list set $variable [set ::$variable]]
   }
   foreach procedure {routable reroute clear_kept restore_kept row_keys map_rows shift_cell
@@ -515,7 +524,7 @@ proc route_round {label report previous route_log} {
 }
 
 proc finish_route {odb} {
-  check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas.log]
+  check_antennas -report_file [file join $::env(REPORTS_DIR) eco_antennas$::eco_tag.log]
   if {![design_is_routed -verbose]} {
     error "ECO: nets are left open"
   }
@@ -534,7 +543,7 @@ set route_args    {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
-lappend route_args -droute_end_iter 5 -verbose 1 -output_maze $::env(RESULTS_DIR)/eco_maze.log
+lappend route_args -droute_end_iter 5 -verbose 1 -output_maze $::env(RESULTS_DIR)/eco_maze$::eco_tag.log
 
 set previous ""
 set outcome  "violations 0"
@@ -542,8 +551,8 @@ if {[dict size $touched] == 0} {
   puts "ECO: no net to route"
 }
 for {set round 1} {$round <= $route_rounds && [dict size $touched] > 0} {incr round} {
-  set report [file join $::env(REPORTS_DIR) eco_route_drc_$round.rpt]
-  set route_log [file join $::env(LOG_DIR) 5_4_eco_route_$round.log]
+  set report [file join $::env(REPORTS_DIR) eco_route_drc${::eco_tag}_$round.rpt]
+  set route_log [file join $::env(LOG_DIR) 5_4_eco${::eco_tag}_route_$round.log]
   set outcome [run_session route_$round [list \
     [list route_round "route round $round" $report $previous $route_log]]]
   if {$outcome eq "violations 0"} {
@@ -570,8 +579,11 @@ foreach {figure value} $before {
 }
 
 # The stage runs also when the flow has closed, so it must never leave a
-# result worse than its input: a new or larger miss stops it here, before
-# the make rule links the result.
+# result worse than the input of its first pass: a new or larger miss stops
+# it, before the make rule links the result. A pass that leaves a miss, or
+# a figure worse than that input, hands its result to the next pass while
+# there is one (run top_eco_5 ended at -0.8 ps of setup after slew repair,
+# and a second pass closed it, run top_eco_6).
 # Figures of the ECO's result that are worse than its input: a slack that
 # was met and now misses or misses by more, or more slew violators
 proc eco_worse {before after} {
@@ -589,8 +601,44 @@ proc eco_worse {before after} {
   }
   return $worse
 }
-set worse [eco_worse $before $after]
-if {[llength $worse] > 0} {
+
+# Figures that still miss: a negative slack or any slew violator
+proc eco_misses {figures} {
+  set misses {}
+  foreach {figure value} $figures {
+    if {$figure eq "slew violators" ? $value > 0 : $value < 0.0} {
+      lappend misses $figure
+    }
+  }
+  return $misses
+}
+
+set input_figures [file join $::env(RESULTS_DIR) eco_input_figures.txt]
+if {$eco_pass == 1} {
+  set stream [open $input_figures w]
+  puts $stream $before
+  close $stream
+  set input $before
+} else {
+  if {![file exists $input_figures]} {
+    error "ECO: pass $eco_pass finds no figures of the first pass's input in $input_figures"
+  }
+  set stream [open $input_figures]
+  set input [string trim [read $stream]]
+  close $stream
+  if {[dict size $input] != [dict size $before]} {
+    error "ECO: $input_figures holds other figures than this pass measures"
+  }
+  puts "ECO: input of the first pass"
+  foreach {figure value} $input {
+    puts [format "ECO: %-16s %10s" $figure $value]
+  }
+}
+set worse [eco_worse $input $after]
+set misses [eco_misses $after]
+if {([llength $worse] > 0 || [llength $misses] > 0) && $eco_pass < $eco_passes} {
+  puts "ECO: another pass for [join [lsort -unique [concat $worse $misses]] {, }]"
+} elseif {[llength $worse] > 0} {
   error "ECO: result worse than its input in [join $worse {, }]"
 }
 puts "ECO: done"
