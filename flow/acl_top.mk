@@ -38,11 +38,14 @@ TOP_ECO_WORK         ?= build/acl_top
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_MARGIN  ?= 10
 TOP_ECO_SLEW_MARGIN  ?= 20
+# Run top_eco_5 left -0.8 ps of setup after slew repair, and a second pass
+# on its result closed it (run top_eco_6).
+TOP_ECO_PASSES       ?= 2
 
 .PHONY: acl_top-eco
 acl_top-eco: FLOW_DONT_USE += BUFx16f_ASAP7* BUFx24_ASAP7*
 acl_top-eco:
-	$(call eco_recipe,acl_top,$(TOP_ECO_SOURCE),$(TOP_ECO_WORK),$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_SLEW_MARGIN))
+	$(call eco_recipe,acl_top,$(TOP_ECO_SOURCE),$(TOP_ECO_WORK),$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_SLEW_MARGIN),$(TOP_ECO_PASSES))
 
 # ----------------------------------------------------------------------------
 # Bump map

@@ -76,12 +76,15 @@ ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN  ?= 5
 ECO_SLEW_MARGIN  ?= 20
 
-# Passes of the ECO stage at most: a pass that leaves a miss hands its
-# result to the next (flow/common/eco.tcl).
-ECO_PASSES       ?= 2
+# Passes at most: a pass that leaves a miss hands its result to the next
+# (flow/common/eco.tcl). The bank's flow constraints give the SRAM clock
+# pins 25 ps more hold uncertainty than sign-off, so its ECO result reads
+# a few ps of hold short by the flow's figures (-8.0 ps at FF, run
+# bank_eco_3) and passes sign-off: one pass.
+ECO_PASSES       ?= 1
 
-# level, folder of the routed database, work folder, then the setup, hold
-# and slew margins
+# level, folder of the routed database, work folder, the setup, hold and
+# slew margins, then the passes at most
 define eco_recipe
 	test -s $(2)/5_route.odb
 	rm -rf $(3)/results/asap7/$(1)/eco $(3)/logs/asap7/$(1)/eco $(3)/reports/asap7/$(1)/eco
@@ -89,7 +92,7 @@ define eco_recipe
 	cp $(2)/5_route.odb $(2)/5_route.sdc $(3)/results/asap7/$(1)/eco/
 	pass=1; stem=5_4_eco; while true; do \
 	  $(call flow_make,$(1),eco) WORK_HOME=$(abspath $(3)) RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl \
-	    RUN_LOG_NAME_STEM=$$stem ECO_PASS=$$pass ECO_PASSES=$(ECO_PASSES) \
+	    RUN_LOG_NAME_STEM=$$stem ECO_PASS=$$pass ECO_PASSES=$(7) \
 	    ECO_SETUP_MARGIN=$(4) ECO_HOLD_MARGIN=$(5) ECO_SLEW_MARGIN=$(6) run || exit 1; \
 	  grep -q "^ECO: done" $(3)/logs/asap7/$(1)/eco/$$stem.log || exit 1; \
 	  grep -q "^ECO: another pass" $(3)/logs/asap7/$(1)/eco/$$stem.log || break; \
@@ -101,7 +104,7 @@ endef
 
 .PHONY: acl_bank-eco
 acl_bank-eco:
-	$(call eco_recipe,acl_bank,$(ECO_SOURCE),$(ECO_WORK),$(ECO_SETUP_MARGIN),$(ECO_HOLD_MARGIN),$(ECO_SLEW_MARGIN))
+	$(call eco_recipe,acl_bank,$(ECO_SOURCE),$(ECO_WORK),$(ECO_SETUP_MARGIN),$(ECO_HOLD_MARGIN),$(ECO_SLEW_MARGIN),$(ECO_PASSES))
 
 # ----------------------------------------------------------------------------
 # Floorplan check
