@@ -1025,6 +1025,14 @@ of the west half. A bank and its half's broadcast and merge registers thus
 share the root and the whole trunk, and only the bank's chain and insertion
 and the top's pad and branches differ under OCV.
 
+The builder clusters sinks by place but can leave a register in a cluster
+whose leaf buffer stands far off, reached through its own clock-net repair
+buffers. Every register more than 45 um from the cell that drives its clock
+therefore moves onto the nearest leaf of its own clock domain within 45 um,
+or, where there is none, onto a copy of its leaf buffer placed beside it on
+the same input net, so that it keeps a leaf's arrival and a short leaf
+wire; repair buffers left without a load are removed.
+
 ``reg_clk`` enters at the west edge and has a tree of its own for the
 ``reg_clk`` flops at the west end of the spine.
 
