@@ -70,18 +70,24 @@ early-top:
 # stage and its views, the top to GDS and its ECO stage, the sign-off
 # command on each level, and the project's own checks. It takes hours and
 # runs outside CI. Every step runs, and the target fails if any step failed.
-# The bank's sign-off needs only the bank, so it runs beside the top's flow
-# on SIGNOFF_BANK_THREADS cores (the flow takes FLOW_CORES), and the top's
-# sign-off, whose levels check reads the bank's run, waits for it.
-SIGNOFF_BANK_THREADS ?= 6
+# Steps that need only what is built by then run in the background beside
+# the rest: the bank's sign-off beside the top's flow (the top's sign-off,
+# whose levels check reads the bank's run, waits for it), and the scan
+# shift and target checks beside the top's sign-off. The flow and the
+# sign-off runs in the foreground take SIGNOFF_CORES threads, and the
+# background steps SIGNOFF_BACKGROUND_CORES.
+SIGNOFF_CORES            ?= 12
+SIGNOFF_BACKGROUND_CORES ?= 3
 SIGNOFF_STEPS := acl_bank-final acl_bank-eco acl_bank-views bg:signoff-bank \
-                 acl_top-bumps acl_top-final acl_top-eco wait:signoff-bank \
-                 signoff-top scan-shift flat-timing check-targets ir-top ir-sum
+                 acl_top-bumps acl_top-final acl_top-eco bg:scan-shift bg:check-targets \
+                 wait:signoff-bank signoff-top flat-timing ir-top ir-sum \
+                 wait:scan-shift wait:check-targets
 
 .PHONY: signoff signoff-bank signoff-top
 signoff:
 	CI_LOG_DIR=build/signoff/steps VIEW_SOURCE=6_final \
-	  CI_BACKGROUND_MAKE='THREADS=$(SIGNOFF_BANK_THREADS)' \
+	  CI_MAKE='FLOW_CORES=$(SIGNOFF_CORES) THREADS=$(SIGNOFF_CORES)' \
+	  CI_BACKGROUND_MAKE='FLOW_CORES=$(SIGNOFF_BACKGROUND_CORES) THREADS=$(SIGNOFF_BACKGROUND_CORES)' \
 	  bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
 # The top's levels check reads the bank's run from build/signoff/acl_bank.
