@@ -538,7 +538,16 @@ proc finish_route {odb} {
 }
 
 set changed_names [dict keys $changed]
+# The changed cells, for a look at the rounds afterwards
+set stream [open [file join $::env(RESULTS_DIR) eco_changed$::eco_tag.txt] w]
+puts $stream [join $changed_names \n]
+close $stream
 set route_rounds  4
+# A round that the router stops on a pin with no access point (DRT-1231)
+# routes that pin's net again and starts over. Such stops came on untouched
+# nets beside cells that the repair had changed, one pin at a time, three
+# times in run top_eco_7, so they count apart from the rounds.
+set access_restarts 8
 set route_args    {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -550,18 +559,30 @@ set outcome  "violations 0"
 if {[dict size $touched] == 0} {
   puts "ECO: no net to route"
 }
-for {set round 1} {$round <= $route_rounds && [dict size $touched] > 0} {incr round} {
-  set report [file join $::env(REPORTS_DIR) eco_route_drc${::eco_tag}_$round.rpt]
-  set route_log [file join $::env(LOG_DIR) 5_4_eco${::eco_tag}_route_$round.log]
-  set outcome [run_session route_$round [list \
-    [list route_round "route round $round" $report $previous $route_log]]]
+set round    0
+set restarts 0
+set session  0
+while {$round < $route_rounds && [dict size $touched] > 0} {
+  incr session
+  set report [file join $::env(REPORTS_DIR) eco_route_drc${::eco_tag}_$session.rpt]
+  set route_log [file join $::env(LOG_DIR) 5_4_eco${::eco_tag}_route_$session.log]
+  set outcome [run_session route_$session [list \
+    [list route_round "route session $session" $report $previous $route_log]]]
   if {$outcome eq "violations 0"} {
     break
+  }
+  if {$outcome eq "access"} {
+    incr restarts
+    if {$restarts > $access_restarts} {
+      error "ECO: detailed routing stopped on pins without access points $restarts times"
+    }
+  } else {
+    incr round
   }
   set previous [expr {[lindex $outcome 0] eq "violations" ? $report : ""}]
 }
 if {$outcome ne "violations 0"} {
-  error "ECO: detailed routing not clean after $route_rounds rounds ($outcome)"
+  error "ECO: detailed routing not clean after $round rounds and $restarts restarts ($outcome)"
 }
 
 # ----------------------------------------------------------------------------
