@@ -38,3 +38,17 @@ set_multicycle_path 10 -setup -end -from [get_ports {scan_en scan_in[*]}]
 set_multicycle_path 9  -hold  -end -from [get_ports {scan_en scan_in[*]}]
 set_multicycle_path 10 -setup -end -to   [get_ports {scan_out[*]}]
 set_multicycle_path 9  -hold  -end -to   [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Half merge hold across the bank edge
+# ----------------------------------------------------------------------------
+
+# The half merge registers capture the bank outputs (edge 8). The top's own
+# timing reads the bank's clock to output from its views, without the clock
+# OCV between the bank's tree and the merge register's leaf, and flat timing
+# found the hold from the banks 12 to 13 ps worse than the top's own figure:
+# -2.8 ps at SS from u_bank5/hit_index[6] into u_merge.u_west.half_index[6]
+# after the ECO stage's 10 ps of hold margin (run flat_timing_6, on run
+# top_eco_7), -25.3 ps before it (run top_final_4). The flow repairs the
+# paths into these registers with 20 ps more hold uncertainty than sign-off.
+set_clock_uncertainty -hold 28.0 [get_pins u_merge.u_*.half_*/CLK]
