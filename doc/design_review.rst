@@ -227,8 +227,12 @@ reason why there is none. The top testbench runs are those of
        hub (46.8 ps of CRPR against 68.5 ps of clock OCV at the west
        banks) and setup into the banks passes flat with +47.3 ps; that
        database still has misses of the top's own, before its ECO stage.
-       The finding stays open in the pending list until flat timing passes
-       on a signed-off top.
+       After the ECO stage on the next rebuild (runs top_final_5 and
+       top_eco_7, run flat_timing_6), setup into every bank passes flat
+       with +89.8 ps or more, and the edges into the banks carry 64 to
+       69 ps of clock OCV; hold from the banks misses by 2.8 ps at SS into
+       a west half merge register on a late leaf. The finding stays open in
+       the pending list until flat timing passes on a signed-off top.
    * - R14
      - The sign-off configuration added the specification's 2.0 and 0.8 mW to
        each SRAM's own Liberty power, which is already about 2.8 mW at

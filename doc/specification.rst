@@ -1209,30 +1209,35 @@ flop, 240 ps from clock to output and 55 ps of setup for a macro, with the
 =====  =============================================  ==========  =========  ============  =============
 Edge   Path                                           Fixed part  Clock OCV  Rest          Longest wire
 =====  =============================================  ==========  =========  ============  =============
-0      key pins to key input register                 505 ps      61 ps      434 ps        175 um
-1      key input register to broadcast register       125 ps      66 ps      809 ps        390 um
-2      broadcast register to bank input register      125 ps      101 ps     774 ps        385 um
-3      bank input register to chunk SRAM address      155 ps      44 ps      801 ps        130 um
-4      chunk SRAM to row capture register             295 ps      33 ps      672 ps        40 um
-5      row capture register, AND, match register      125 ps      37 ps      838 ps        210 um
-6      match register, encoder, entry SRAM address    155 ps      26 ps      819 ps        short
-7      entry SRAM to bank output register             295 ps      43 ps      662 ps        30 um
-8      bank output register, four-way first hit,      125 ps      104 ps     771 ps        200 um
+0      key pins to key input register                 505 ps      103 ps     392 ps        175 um
+1      key input register to broadcast register       125 ps      99 ps      776 ps        390 um
+2      broadcast register to bank input register      125 ps      69 ps      806 ps        385 um
+3      bank input register to chunk SRAM address      155 ps      39 ps      806 ps        130 um
+4      chunk SRAM to row capture register             295 ps      29 ps      676 ps        40 um
+5      row capture register, AND, match register      125 ps      31 ps      844 ps        210 um
+6      match register, encoder, entry SRAM address    155 ps      21 ps      824 ps        short
+7      entry SRAM to bank output register             295 ps      40 ps      665 ps        30 um
+8      bank output register, four-way first hit,      125 ps      66 ps      809 ps        200 um
        half merge register
-9      half merge register, two-way pick, output      125 ps      61 ps      814 ps        390 um
+9      half merge register, two-way pick, output      125 ps      95 ps      780 ps        390 um
        register
-out    output register to ``res_*`` pins              500 ps      58 ps      442 ps        135 um
+out    output register to ``res_*`` pins              500 ps      102 ps     398 ps        135 um
 =====  =============================================  ==========  =========  ============  =============
 
 The clock OCV is the 5% derate on the parts of the launch and capture clock
 paths that the two do not share, which the timer does not credit back. It
 was measured at SS on the worst path of each edge with the banks timed flat
-in the top (run flat_timing_3, on runs top_final_1 and bank_final_2), and it
+in the top (run flat_timing_6, on runs top_eco_7 and bank_eco_3), and it
 comes out of the rest. A stage at a port takes the clock of the register
-that the port delays count from. Edges 2 and 8 carry about 100 ps, because
-the far bank columns take ``clk`` ahead of the delay chain at the root of
-the top's tree (section 10.4). A top register and a far bank therefore
-share no clock path after the ``clk`` port. The figures on the SRAM edges
+that the port delays count from. Edges 2 and 8 carry 66 to 69 ps, since
+each bank hangs on the hub of its half and shares the root and the half's
+trunk with the broadcast and merge registers of that half (section 10.4;
+about 47 ps of CRPR credit). Edges 0, 1, 9 and the outputs carry 95 to
+103 ps: their paths run between the spine centre (the key input and output
+registers, and the port delays' reference register) and a half, and share
+only the root of the tree (13 to 20 ps of credit). When the far bank
+columns took ``clk`` at the port (run flat_timing_3), edges 2 and 8 carried
+about 100 ps and the centre edges about 60. The figures on the SRAM edges
 rest on the macros' typical view and are estimates.
 
 The fixed part of edge 0 and of the outputs includes the port delay. The

@@ -61,4 +61,6 @@ top_eco_6       acl_top    sign-off        +9.6       0           +9.3       0  
 flat_timing_5   both       flat timing     -7.6       not read    +1.0       not run   not run     not read
 top_final_4     acl_top    timing checks   -50.6      -6,145      -7.9       0         not run     not read
 top_final_5     acl_top    timing checks   -79.1      -30,750     -11.5      0         not run     not read
+top_eco_7       acl_top    sign-off        -28.1      -433        +10.0      0         0           4,384
+flat_timing_6   both       flat timing     -28.1      not read    -2.8       not run   not run     not read
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========

@@ -29,23 +29,26 @@ stage, commit `cb07bcd`) and the top of run `top_eco_6` (run `top_final_3`
 through four runs of the top's ECO stage, the last two on the bank views of
 commit `717f3b0`, which give the bank's inputs an 80 ps slew limit), and
 from the sign-off runs and the project's own checks on those databases.
-The RTL, constraints and sign-off configuration have not changed since.
-Commit `7b2faa7` then changed the top's placement (the broadcast registers
-at the middle of their halves); the rebuilt top (run `top_final_4`) is
-routed but not yet closed, and its figures are not in this table. These
-databases were built stage by stage in build folders that persist between
-sessions, and `make signoff` has not yet been run from a clean checkout.
+The RTL and sign-off configuration have not changed since. The flow has:
+commit `7b2faa7` places the broadcast registers at the middle of their
+halves, commit `8831110` moves far clock sinks onto near leaves, and the
+top rebuilt with both (runs `top_final_5` and `top_eco_7`) is described
+under Status; its figures are not in this table, since it misses setup
+by 28.1 ps. Commit `704a953` then gave the half merge registers more hold
+uncertainty in the top's flow constraints (not yet run). These databases
+were built stage by stage in build folders that persist between sessions,
+and `make signoff` has not yet been run from a clean checkout.
 The bank gives SIGNOFF PASS. The top gives SIGNOFF OPEN (run
 `top_signoff_5`): it passes every check of the sign-off command but the
 drop, which stands open as a fault of the command's model (see Status).
-Flat timing across the hierarchy fails on setup into the banks by 7.6 ps. All runs are
-recorded in [runs/](runs/runs.rst).
+Flat timing across the hierarchy fails on setup into the banks by 7.6 ps.
+All runs are recorded in [runs/](runs/runs.rst).
 
 | Target (the specification's limit) | Measured | Run |
 |---|---|---|
 | Core clock 1.0 GHz at SS, bank | setup +24.8 ps at SS; hold +6.4 ps at FF, +22.3 ps at TT, +38.1 ps at SS, both modes | `bank_eco_3` ([excerpt](runs/bank_signoff_4.txt)) |
 | Core clock 1.0 GHz at SS, top | setup +9.6 ps at SS; hold +9.3 ps at FF, +14.8 ps at TT, +13.6 ps at SS, both modes | `top_eco_6` ([excerpt](runs/top_signoff_5.txt)) |
-| Core clock across the hierarchy (flat) | hold passes (+1.0 ps at SS, +7.6 ps at FF); setup -7.6 ps at SS into the key register of `u_bank0`, whose broadcast register stands at the spine centre and shares only the tree's root with it. With the broadcast registers at the middle of their halves, setup into the banks passes (+47.3 ps, run `top_final_4`, before its ECO stage) | `make flat-timing` (`flat_timing_5`) |
+| Core clock across the hierarchy (flat) | hold passes (+1.0 ps at SS, +7.6 ps at FF); setup -7.6 ps at SS into the key register of `u_bank0`, whose broadcast register stands at the spine centre and shares only the tree's root with it. On the rebuilt top with the broadcast registers at the middle of their halves (`top_eco_7`, `flat_timing_6`), setup into every bank passes with +89.8 ps or more, and hold from the banks misses by 2.8 ps at SS | `make flat-timing` (`flat_timing_5`) |
 | Slew at the bank inputs at most 80 ps (the bank's port budget) | worst 63.5 ps at SS at `u_bank5/lk_key[74]`; 608 pins were over on run `top_eco_4`, before the limit stood in the bank's views | `top_eco_6` |
 | Port-register skew at most 50 ps | bank 38.3 ps at SS, 35.4 ps at TT, 35.0 ps at FF; top 38.0 ps at SS, 27.2 ps at TT, 21.0 ps at FF | `bank_eco_3`, `top_eco_6` |
 | Register port 100 MHz, scan shift 100 MHz | constrained; the sdc check passes at both levels in both modes | `bank_eco_3`, `top_eco_6` |
@@ -89,7 +92,7 @@ figure):
 - Drop at the top: the sign-off analysis of signoff 1.6d still draws each
   bank's power from one node at the bank's centre, and reads 4.92% and
   5.08% there (pending row starting with 'tool:'; tried again
-  on runs `top_eco_4` and `top_eco_6`). `make ir-top`, which spreads each
+  on runs `top_eco_4`, `top_eco_6` and `top_eco_7`). `make ir-top`, which spreads each
   bank's current over its straps as the bank's own analysis draws it,
   stands in and passes. The top is therefore not signed off.
 - Flat timing across the hierarchy (`flat_timing_5`): setup into the key
@@ -98,22 +101,40 @@ figure):
   broadcast registers stand at the spine centre, so the west key runs to
   the far west banks and the west copy hangs on the east hub of the tree,
   sharing only its root with the west banks (19.3 ps of CRPR against
-  97.4 ps of clock OCV). The flow now places the broadcast registers at the
-  middle of their halves, as the specification does. The top rebuilt that
-  way (run `top_final_4`, commit `7b2faa7`) passes setup into the banks
-  flat with +47.3 ps, but before its ECO stage it misses the top's own
-  setup (-50.6 ps), hold (-13.0 ps at SS), slew (12 pins) and two clock
-  items (88.6 ps of clock slew at TT on `u_col_bus.read_delay[23]`, which
-  stands far from its leaf, and 70.7 ps of port skew at
-  `u_reset.u_sync_reset.q`). Its ECO stage was started and stopped
-  unfinished. The half merge registers also stand at the spine centre
-  (stage 8: +55.0 ps flat).
-- The specification's clock OCV budget (section 12.4) and the bank port
-  budgets (section 12.4.1) still carry the figures of run `flat_timing_3`.
-- `make signoff` from a clean checkout (which now runs both ECO stages) has
-  not been run, and release 1.0 has not been made. The final databases were
-  built stage by stage. `make signoff` runs each ECO stage once, and the top
-  needed four runs here (two on the old bank views, two on the new).
+  97.4 ps of clock OCV).
+- The rebuilt top. The flow now places the broadcast registers at the
+  middle of their halves (commit `7b2faa7`) and moves every register more
+  than 45 um from its clock driver onto a near leaf of its clock domain
+  (commit `8831110`), which cleared the two clock items of run
+  `top_final_4` (88.6 ps of clock-pin slew, 70.7 ps of port skew): run
+  `top_final_5` passes the clock check with 42.9 ps and 47.1 ps. After its
+  ECO stage (run `top_eco_7`), flat setup into every bank passes with
+  +89.8 ps or more (`flat_timing_6`). It is not closed: its setup misses
+  by 28.1 ps at SS on 53 endpoints (the top's own paths from
+  `u_col_bus.read_delay[23]`), because the ECO stage's routing rounds ran
+  out on three stops of the router at pins without access points, rounds 5
+  and 6 were run by hand, and the stage's second pass, which reads the
+  extracted result, did not run; and flat hold from the banks misses by
+  2.8 ps at SS into a west half merge register on a late leaf. The stage
+  now counts those stops apart from its rounds (commit `7dacdae`) and runs
+  a second pass on a miss, and the flow gives the half merge registers
+  20 ps more hold uncertainty (commit `704a953`); neither has been run.
+  The whole sign-off run on it (`top_signoff_6`) passes 27 checks, DRC,
+  LVS, equivalence, gate-level simulation, mutants and levels among them,
+  fails only the setup item of slack and leaves the drop open under its
+  tool row; `make scan-shift`, `make check-targets`, `make ir-top` (1.06%
+  and 1.02%) and `make ir-sum` (2.05% and 2.26%) pass on it.
+- The specification's clock OCV figures of each pipeline edge (section
+  12.4) come from run `flat_timing_6`; the bank port budgets (section
+  12.4.1) still carry the figures of run `flat_timing_3`.
+- `make signoff` from a clean checkout has not been run, and release 1.0
+  has not been made. The final databases were built stage by stage.
+  `make signoff` now runs the bank's sign-off beside the top's flow and the
+  scan and target checks beside the top's sign-off, with 12 threads in the
+  foreground and 3 beside. By the stage times of runs `bank_final_5`,
+  `bank_eco_3`, `top_final_5` and `top_eco_7` it takes six to seven
+  hours, most of it in the routing of the top (72 minutes), its global
+  route with repair (35 minutes) and its ECO stage (about an hour a pass).
 - The bank's drop on VSS rose from 0.52% to 0.79% against its 0.8% after
   the ECO stage, at a hold buffer of the logic strip that was there before
   it. The cause of the rise was not found.
@@ -138,7 +159,7 @@ figure):
 | `make sim-full` | the full-table run of the top testbench, outside the sign-off list |
 | `make acl_bank-final`, `make acl_top-final` | the flow of a level to GDS (other stages: `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`) |
 | `make acl_bank-views VIEW_SOURCE=6_final` | the bank's LEF and its Liberty view at each corner, each corner in a session of its own |
-| `make acl_bank-eco`, `make acl_top-eco` | the ECO stage on the routed level in the variant `eco`: the bank's port register clocks centred on the mean (bank only), slew, setup and hold repair, the touched nets routed again in rounds, then fill, reports and GDS; it stops when the result is worse than its input |
+| `make acl_bank-eco`, `make acl_top-eco` | the ECO stage on the routed level in the variant `eco`: the bank's port register clocks centred on the mean (bank only), slew, setup and hold repair, the touched nets routed again in rounds, then fill, reports and GDS; a pass that leaves a miss hands its result to a second one at the top (one pass at the bank), and the stage stops when the result is worse than its input |
 | `make acl_bank-check-floorplan`, `make acl_top-check-floorplan` | the floorplan and scan checks of a placed level |
 | `make scan-shift` | a gate-level shift through every chain of both final netlists |
 | `make pictures` | the layout pictures in `runs/`, from the flow's final reports |
