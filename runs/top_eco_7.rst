@@ -92,3 +92,13 @@ figures as on run top_eco_6). On the same database ``make scan-shift``,
 (1.06% on VDD and 1.02% on VSS at 566.2 mW) pass, and ``make ir-sum`` at
 1.25 times peak gives 2.05% and 2.26% against 3%. Flat timing is in
 ``flat_timing_6.rst``.
+
+Picture
+-------
+
+.. image:: acl_top_eco7_routed.png
+
+The flow's final routing view of this run, scaled to 1000 pixels by the
+command of ``make pictures`` (``convert ... -resize 1000x``) from the run's
+``final_routing.webp.png``: the spine with the broadcast registers' blocks
+at the middle of each half (x = 400 and 1180 um).
