@@ -100,5 +100,5 @@ Picture
 
 The flow's final routing view of this run, scaled to 1000 pixels by the
 command of ``make pictures`` (``convert ... -resize 1000x``) from the run's
-``final_routing.webp.png``: the spine with the broadcast registers' blocks
-at the middle of each half (x = 400 and 1180 um).
+``final_routing.webp.png``: the top's cells and wiring in the spine between
+the two rows of four banks.
