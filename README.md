@@ -141,13 +141,14 @@ figure):
 - The full-table run of the top bench (about 4.5 million cycles) is outside
   the sign-off run list because of its length and passes through
   `make sim-full`.
-- A clean-clone CI run at commit `b217ca9` passed all 12 steps in 19
-  minutes 43 seconds with little else on the machine, just under the aim of
-  20 (21 minutes at commit `d8b837d`). The top's mutant check (1,181 s on
-  13 threads) is the longest step and sets the time; in it the two
-  `spread` runs take 130 to 148 s each on the mutant build, against 19 s or
-  less for every other run. The top bench's runs take 44 to 55 s, over the
-  40 s that the sign-off command asks for.
+- A clean-clone CI run at commit `704a953` passed all 12 steps in 20
+  minutes 18 seconds with little else on the machine, 18 seconds over the
+  aim of 20 (19 minutes 43 seconds at commit `b217ca9`). The top's mutant
+  check (1,218 s on 13 threads) is the longest step and sets the time; in
+  it the two `spread` runs take 130 to 148 s each on the mutant build,
+  against 19 s or less for every other run (read at `b217ca9`). The top
+  bench's runs take 44 to 55 s, over the 40 s that the sign-off command
+  asks for.
 
 ## Using the repository
 
