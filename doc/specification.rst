@@ -523,12 +523,18 @@ The entry word is forwarded from ``up_rdata`` in cycle t + 6 through the word
 register at the spine centre at edge t + 6 and the bank's ``up_entry_wdata``
 register at edge t + 7 to the entry write presented in cycle t + 8. The word
 register loads at the update-slot edge t + 6 on the entry read of the previous
-slot. Its enable, and the select of the source bank's ``up_rdata``, is that
-bank's ``up_entry_read`` strobe delayed by six cycles in flops beside the bank,
-so the word crosses the spine once and no select has to reach the bank from
-the centre. The word has no register in the halves, because the word read in
-one slot is written in the next, which leaves room for only one top register
-between the two banks.
+slot. The select of the source bank's ``up_rdata`` is that bank's
+``up_entry_read`` strobe delayed by six cycles in flops beside the bank, so
+the word crosses the spine once and no select has to reach the bank from the
+centre. The register's enable is a flop beside it that takes the OR of the
+eight banks' fifth delay stages, each gated by its half's reset as the sixth
+stage is, one cycle ahead; it equals the OR of the eight selects at every edge
+after the first, and no OR of flops spread along the spine lies in front of
+the enable. (Run top_signoff_6, with the enable formed from the selects
+themselves, missed setup by 28.1 ps at SS from the select flop beside bank 3
+through that OR into the word register.) The word has no register in the
+halves, because the word read in one slot is written in the next, which leaves
+room for only one top register between the two banks.
 
 5. Memory models
 ================

@@ -100,6 +100,8 @@ module acl_col_bus
   // one pass over the spine.
   logic [BANKS-1:0][5:0]  read_delay;
   logic [BANKS-1:0]       word_select;
+  logic [BANKS-1:0]       next_select;
+  logic                   word_load;
   logic [ENTRY_WIDTH-1:0] source_word;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_word
@@ -111,6 +113,16 @@ module acl_col_bus
     end
 
     assign word_select[b] = read_delay[b][5];
+    // What read_delay[b][5] takes at the next edge
+    assign next_select[b] = half_rst_n[(b / 2) % 2] & read_delay[b][4];
+  end
+
+  // The load enable of the word register is a flop beside it that takes the
+  // OR of the selects one cycle ahead, so that no OR of eight flops spread
+  // along the spine lies in front of the enable. It equals |word_select
+  // at every edge after the first.
+  always_ff @(posedge clk) begin
+    word_load <= |next_select;
   end
 
   always_comb begin
@@ -124,7 +136,7 @@ module acl_col_bus
   // words reach the banks through this one register, because the word read
   // in one slot is written in the next.
   always_ff @(posedge clk) begin
-    if (|word_select)
+    if (word_load)
       entry_word <= source_word;
     else if (!lookup_slot && next_op_valid && next_op.entry_write && next_op.new_rule)
       entry_word <= rule_word;
