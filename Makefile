@@ -67,27 +67,30 @@ early-top:
 	signoff run signoff/acl_top.toml --early build/acl_top/results/1_synth.v --out build/ci/top_early -j $(THREADS)
 
 # Full sign-off of both levels from the sources: the bank to GDS, its ECO
-# stage and its views, the top to GDS and its ECO stage, the sign-off
-# command on each level, and the project's own checks. It takes hours and
-# runs outside CI. Every step runs, and the target fails if any step failed.
-# Steps that need only what is built by then run in the background beside
-# the rest: the bank's sign-off beside the top's flow (the top's sign-off,
-# whose levels check reads the bank's run, waits for it), and the scan
-# shift and target checks beside the top's sign-off. The flow and the
-# sign-off runs in the foreground take SIGNOFF_CORES threads, and the
-# background steps SIGNOFF_BACKGROUND_CORES.
-SIGNOFF_CORES            ?= 12
-SIGNOFF_BACKGROUND_CORES ?= 3
-SIGNOFF_STEPS := acl_bank-final acl_bank-eco acl_bank-views bg:signoff-bank \
-                 acl_top-bumps acl_top-final acl_top-eco bg:scan-shift bg:check-targets \
-                 wait:signoff-bank signoff-top flat-timing ir-top ir-sum \
+# stage and its views, the top to detailed routing and its ECO stage, the
+# sign-off command on each level, and the project's own checks. It takes
+# about five hours and runs outside CI. Every step runs, and the target
+# fails if any step failed. The top's flow starts on the views of the bank's
+# flow result (acl_bank-views-flow) and runs in the background on 10
+# threads, while the bank's ECO stage, its final views and its sign-off run
+# in the foreground on 5; the top's ECO stage then reads the final views.
+# The scan shift and target checks run beside the top's sign-off, and the
+# flat timing beside the drop checks, which read the top's sign-off run.
+# STEP@N pins the step's thread count (scripts/ci_steps.sh); the steps
+# without one run on one thread or on SIGNOFF_CORES.
+SIGNOFF_CORES ?= 12
+SIGNOFF_STEPS := acl_bank-final@15 acl_bank-views-flow acl_top-bumps \
+                 bg:acl_top-route-flow-views@10 acl_bank-eco-views@5 signoff-bank@5 \
+                 wait:acl_top-route-flow-views acl_top-eco@14 \
+                 bg:scan-shift@1 bg:check-targets@2 signoff-top@12 \
+                 bg:flat-timing ir-top ir-sum wait:flat-timing \
                  wait:scan-shift wait:check-targets
 
 .PHONY: signoff signoff-bank signoff-top
 signoff:
 	CI_LOG_DIR=build/signoff/steps VIEW_SOURCE=6_final \
 	  CI_MAKE='FLOW_CORES=$(SIGNOFF_CORES) THREADS=$(SIGNOFF_CORES)' \
-	  CI_BACKGROUND_MAKE='FLOW_CORES=$(SIGNOFF_BACKGROUND_CORES) THREADS=$(SIGNOFF_BACKGROUND_CORES)' \
+	  CI_BACKGROUND_MAKE='FLOW_CORES=$(SIGNOFF_CORES) THREADS=$(SIGNOFF_CORES)' \
 	  bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
 
 # The top's levels check reads the bank's run from build/signoff/acl_bank.

@@ -22,6 +22,12 @@ $(addprefix acl_top-,$(FLOW_STAGES)): FLOW_DONT_USE += BUFx16f_ASAP7* BUFx24_ASA
 acl_top-clean-cts:
 	$(call flow_make,acl_top) clean_cts clean_route clean_finish
 
+# The top to detailed routing on the views of the bank's flow result, for
+# make signoff (acl_bank-views-flow in flow.mk)
+.PHONY: acl_top-route-flow-views
+acl_top-route-flow-views:
+	$(MAKE) --no-print-directory acl_top-route BANK_VIEWS=$(CURDIR)/build/acl_bank/views_flow
+
 # ----------------------------------------------------------------------------
 # ECO on the routed top
 # ----------------------------------------------------------------------------

@@ -52,8 +52,9 @@ checks_session = rm -f $(1).txt; \
 # ----------------------------------------------------------------------------
 
 # Both levels' netlists linked, with the bank's SPEF read for each copy, at
-# SS and FF in both modes, one corner a session. Every session runs, and
-# the target fails if any of them found a negative slack or stopped.
+# SS and FF in both modes, one corner a session. The four sessions run side
+# by side, each on CHECKS_THREADS threads; every session runs, and the
+# target fails if any of them found a negative slack or stopped.
 FLAT_OUT          = $(CHECKS_OUT)/flat
 FLAT_TOP_NETLIST  = $(if $(CHECKS_PLACED),$(FLAT_OUT)/placed/acl_top.v,$(CHECKS_TOP_DIR)/6_final.v)
 FLAT_TOP_SPEF     = $(if $(CHECKS_PLACED),$(FLAT_OUT)/placed/acl_top.spef,$(CHECKS_TOP_SPEF))
@@ -78,9 +79,14 @@ flat-timing:
 	  env FLAT_EXPORT_DB=$(CHECKS_TOP_DB) FLAT_EXPORT_DIR=$(FLAT_OUT)/placed FLAT_RC=$(CHECKS_RC) \
 	  FLAT_LIBS='$(call checks_libs,SS) $(CHECKS_BANK_VIEWS)/acl_bank_slow.lib' \
 	  openroad -no_splash -no_init -threads $(CHECKS_THREADS) -exit scripts/flat_timing.tcl))
-	@failed=""; \
+	@failed=""; pids=""; \
 	$(foreach mode,func shift,$(foreach corner,slow fast, \
-	  $(call flat_session,$(mode),$(corner)) || failed="$$failed $(mode)/$(corner)";)) \
+	  ( $(call flat_session,$(mode),$(corner)) ) > $(FLAT_OUT)/$(mode)_$(corner).summary 2>&1 & \
+	  pids="$$pids $$!:$(mode)_$(corner)";)) \
+	for entry in $$pids; do \
+	  wait $${entry%%:*} || failed="$$failed $${entry#*:}"; \
+	  cat $(FLAT_OUT)/$${entry#*:}.summary; \
+	done; \
 	if [ -n "$$failed" ]; then echo "flat-timing: FAIL in$$failed"; exit 1; fi; \
 	echo "flat-timing: PASS"
 

@@ -179,6 +179,26 @@ acl_bank-views:
 	mv -f $(VIEW_DIR)/new/acl_bank.lef $(VIEW_DIR)/new/acl_bank_*.lib $(VIEW_DIR)/
 	rm -f $(VIEW_DIR)/new/*.clock && rmdir $(VIEW_DIR)/new
 
+# Views of the bank's flow result, before its ECO stage, in
+# build/acl_bank/views_flow. make signoff starts the top's flow on them while
+# the bank's ECO stage runs; the top's ECO stage, its sign-off and the checks
+# read the views of the ECO result in build/acl_bank/views. The two LEFs are
+# the same (pins, and obstructions over each occupied layer). The ECO's
+# port clock step moves the bank's mean register clock arrival, which the
+# top's tree balances against: 11.8 ps earlier at SS and 3.1 ps at FF from
+# the flow result to the ECO result of run bank_eco_3, read from the two
+# sets of views. The top's ECO stage repairs on the final views what that
+# leaves.
+.PHONY: acl_bank-views-flow acl_bank-eco-views
+acl_bank-views-flow:
+	$(MAKE) --no-print-directory acl_bank-views VIEW_SOURCE=6_final VIEW_DIR=build/acl_bank/views_flow \
+	  VIEW_DB=$(call flow_results,acl_bank)/6_final.odb VIEW_SPEF=$(call flow_results,acl_bank)/6_final.spef
+
+# The bank's ECO stage, then the views of its result
+acl_bank-eco-views:
+	$(MAKE) --no-print-directory acl_bank-eco
+	$(MAKE) --no-print-directory acl_bank-views VIEW_SOURCE=6_final
+
 # ----------------------------------------------------------------------------
 # Pictures for the records
 # ----------------------------------------------------------------------------

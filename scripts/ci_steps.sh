@@ -31,10 +31,42 @@ count() {
     fi
 }
 
-for step in "${background[@]}"; do
-    starts[$step]=$(date +%s)
-    make -s "${background_make[@]}" "$step" >"${log_dir}/${step}.log" 2>&1 &
-    pids[$step]=$!
+# A step written STEP@N runs with FLOW_CORES=N and THREADS=N in place of the
+# thread counts of CI_MAKE or CI_BACKGROUND_MAKE. N must be a whole number
+# from 1 up, or the step fails without running.
+threads_of() {
+    local step=$1
+    threads=()
+    name=${step%@*}
+    if [ "$name" = "$step" ]; then
+        return 0
+    fi
+    local count=${step##*@}
+    if ! [[ "$count" =~ ^[1-9][0-9]*$ ]]; then
+        echo "ci_steps: $step gives no thread count of 1 or more" >&2
+        return 1
+    fi
+    threads=("FLOW_CORES=$count" "THREADS=$count")
+}
+
+# Starts STEP in the background; a step that can't start is counted failed.
+start_background() {
+    local step=$1
+    if ! threads_of "$step"; then
+        failed=$((failed + 1))
+        failures+=("$step")
+        return
+    fi
+    starts[$name]=$(date +%s)
+    make -s "${background_make[@]}" "${threads[@]}" "$name" >"${log_dir}/${name}.log" 2>&1 &
+    pids[$name]=$!
+    background+=("$name")
+}
+
+queued=("${background[@]}")
+background=()
+for step in "${queued[@]}"; do
+    start_background "$step"
 done
 
 # A step written bg:STEP starts STEP there in the background, with
@@ -43,11 +75,7 @@ done
 for step in "$@"; do
     case "$step" in
     bg:*)
-        step=${step#bg:}
-        starts[$step]=$(date +%s)
-        make -s "${background_make[@]}" "$step" >"${log_dir}/${step}.log" 2>&1 &
-        pids[$step]=$!
-        background+=("$step")
+        start_background "${step#bg:}"
         continue
         ;;
     wait:*)
@@ -64,12 +92,17 @@ for step in "$@"; do
         continue
         ;;
     esac
-    if [ -n "${pids[$step]:-}" ]; then
+    if ! threads_of "$step"; then
+        failed=$((failed + 1))
+        failures+=("$step")
+        continue
+    fi
+    if [ -n "${pids[$name]:-}" ]; then
         continue
     fi
     start=$(date +%s)
-    make -s "${step_make[@]}" "$step" >"${log_dir}/${step}.log" 2>&1
-    count "$step" $? "$start"
+    make -s "${step_make[@]}" "${threads[@]}" "$name" >"${log_dir}/${name}.log" 2>&1
+    count "$name" $? "$start"
 done
 
 for step in "${background[@]}"; do
