@@ -1511,6 +1511,8 @@ Control reset delayed by a 40-stage line, and a    review finding R15, a ``COMMA
 off ``COMMAND`` acknowledges
 ``key_ready`` ANDed with the synchronized core     review finding R16, a key taken in the first cycle of a
 reset                                              core reset gave no result
+Entry word register's load enable from a flop      run top_signoff_6, -28.1 ps at SS from the select flop
+beside it, one cycle ahead (section 4.7)           beside bank 3 through the OR of the eight selects
 =================================================  ==========================================================
 
 13. Verification
