@@ -155,7 +155,7 @@ figure):
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: model tests, case check, four-state check, bench, mutant and coverage checks of both levels, the bank flow through placement with its checks, early sign-off of both levels |
-| `make signoff` | rebuilds both levels to GDS with their ECO stages and the bank's views, runs `signoff` on each level and the checks below; takes hours |
+| `make signoff` | rebuilds both levels to GDS with their ECO stages and the bank's views, runs `signoff` on each level and the checks below; about five hours, with the top's flow beside the bank's ECO stage and sign-off |
 | `make model` | the Murphi models of the move ordering (needs the `rumur` package) |
 | `make sim-full` | the full-table run of the top testbench, outside the sign-off list |
 | `make acl_bank-final`, `make acl_top-final` | the flow of a level to GDS (other stages: `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`) |
