@@ -84,6 +84,27 @@ def column_name(key, rows):
     return f"``{group}`` {edge}"
 
 
+def line_rows(rows, time_label, prefix=""):
+    """The lines of one derivation table, one column a row."""
+    labels = [("Worst bank", "bank"), ("Capture terms", "capture"), ("Clock skew", "skew"),
+              ("Data", "data"), ("Clock OCV", "ocv"), (time_label, "time"),
+              ("Bank budget", "budget"), ("Margin", "margin")]
+    lines = []
+    for label, field in labels:
+        if prefix:
+            label = f"{prefix} {label[0].lower()}{label[1:]}"
+        cells = []
+        for row in rows:
+            if field == "bank":
+                cells.append(row["bank"])
+            elif field == "capture" and row["edge"] != "out":
+                cells.append("")
+            else:
+                cells.append(figure(row[field]))
+        lines.append([label] + cells)
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("flat", type=pathlib.Path, help="folder of the flat timing summaries")
@@ -116,46 +137,19 @@ def main():
     print()
 
     names = ["Line"] + [column_name(key, [s, h, f]) for key, s, h, f in zip(FUNCTIONAL, setup, hold_ss, hold_ff)]
-    rows = [
-        ["Worst bank"] + [row["bank"] for row in setup],
-        ["Capture terms"] + [figure(row["capture"]) if row["edge"] == "out" else "" for row in setup],
-        ["Clock skew"] + [figure(row["skew"]) for row in setup],
-        ["Data"] + [figure(row["data"]) for row in setup],
-        ["Clock OCV"] + [figure(row["ocv"]) for row in setup],
-        ["Arrival or required"] + [figure(row["time"]) for row in setup],
-        ["Bank budget"] + [figure(row["budget"]) for row in setup],
-        ["Margin"] + [figure(row["margin"]) for row in setup],
-    ]
+    rows = line_rows(setup, "Arrival or required")
     print(table(names, rows))
     print()
 
     rows = []
     for tag, corner_rows in (("SS", hold_ss), ("FF", hold_ff)):
-        rows += [
-            [f"{tag} worst bank"] + [row["bank"] for row in corner_rows],
-            [f"{tag} capture terms"] + [figure(row["capture"]) if row["edge"] == "out" else "" for row in corner_rows],
-            [f"{tag} clock skew"] + [figure(row["skew"]) for row in corner_rows],
-            [f"{tag} data"] + [figure(row["data"]) for row in corner_rows],
-            [f"{tag} clock OCV"] + [figure(row["ocv"]) for row in corner_rows],
-            [f"{tag} earliest time"] + [figure(row["time"]) for row in corner_rows],
-            [f"{tag} bank budget"] + [figure(row["budget"]) for row in corner_rows],
-            [f"{tag} margin"] + [figure(row["margin"]) for row in corner_rows],
-        ]
+        rows += line_rows(corner_rows, "Earliest time", tag)
     print(table(names, rows))
     print()
 
     scan = scan_setup + scan_hold
     names = ["Line", "SS setup, in", "SS setup, out", "SS hold, in", "SS hold, out"]
-    rows = [
-        ["Worst bank"] + [row["bank"] for row in scan],
-        ["Capture terms"] + [figure(row["capture"]) if row["edge"] == "out" else "" for row in scan],
-        ["Clock skew"] + [figure(row["skew"]) for row in scan],
-        ["Data"] + [figure(row["data"]) for row in scan],
-        ["Clock OCV"] + [figure(row["ocv"]) for row in scan],
-        ["Time at the pin"] + [figure(row["time"]) for row in scan],
-        ["Bank budget"] + [figure(row["budget"]) for row in scan],
-        ["Margin"] + [figure(row["margin"]) for row in scan],
-    ]
+    rows = line_rows(scan, "Time at the pin")
     print(table(names, rows))
     print()
     print("Scan at FF, hold margin: " + ", ".join(f"{row['edge']} {figure(row['margin'])}" for row in scan_hold_ff))
