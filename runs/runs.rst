@@ -16,7 +16,9 @@ read at placement, where the run stopped before its stage was read, and (f)
 a figure of the ECO stage's own extraction with the flow's constraints. The
 hold of top_final_1 is the flow's worst, at SS. The DRC of top_signoff_1
 had not finished when the session ended, and top_signoff_2 repeats the
-whole run on the same layout.
+whole run on the same layout. Run signoff_run_1 is make signoff from a
+clean clone, stopped after the top's ECO stage; its top figures are the
+sign-off command's timing group alone.
 
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========
 Run             Level      Stage reached   WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC count   Area (um2)
@@ -63,4 +65,6 @@ top_final_4     acl_top    timing checks   -50.6      -6,145      -7.9       0  
 top_final_5     acl_top    timing checks   -79.1      -30,750     -11.5      0         not run     not read
 top_eco_7       acl_top    sign-off        -28.1      -433        +10.0      0         0           4,384
 flat_timing_6   both       flat timing     -28.1      not read    -2.8       not run   not run     not read
+signoff_run_1   acl_bank   sign-off        +24.8      0           +6.4       0         0           4,857
+signoff_run_1   acl_top    timing only     -13.4      -182        +8.6       not read  not run     4,375
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========

@@ -23,26 +23,24 @@ maps of the flow's own analysis stand beside them.
 
 ## Targets and results
 
-The figures come from the databases that the flow and ECO stages built:
-the bank of run `bank_eco_3` (run `bank_final_5` through the bank's ECO
-stage, commit `cb07bcd`) and the top of run `top_eco_6` (run `top_final_3`
-through four runs of the top's ECO stage, the last two on the bank views of
-commit `717f3b0`, which give the bank's inputs an 80 ps slew limit), and
-from the sign-off runs and the project's own checks on those databases.
-The RTL and sign-off configuration have not changed since. The flow has:
-commit `7b2faa7` places the broadcast registers at the middle of their
-halves, commit `8831110` moves far clock sinks onto near leaves, and the
-top rebuilt with both (runs `top_final_5` and `top_eco_7`) is described
-under Status; its figures are not in this table, since it misses setup
-by 28.1 ps. Commit `704a953` then gave the half merge registers more hold
-uncertainty in the top's flow constraints (not yet run). These databases
-were built stage by stage in build folders that persist between sessions,
-and `make signoff` has not yet been run from a clean checkout.
-The bank gives SIGNOFF PASS. The top gives SIGNOFF OPEN (run
-`top_signoff_5`): it passes every check of the sign-off command but the
-drop, which stands open as a fault of the command's model (see Status).
-Flat timing across the hierarchy fails on setup into the banks by 7.6 ps.
-All runs are recorded in [runs/](runs/runs.rst).
+The figures in the table come from the databases that the flow and ECO
+stages built stage by stage in build folders that persist between
+sessions: the bank of run `bank_eco_3` (commit `cb07bcd`) and the top of
+run `top_eco_6` (commit `717f3b0`), and from the sign-off runs and the
+project's own checks on them. The bank gives SIGNOFF PASS. The top gives
+SIGNOFF OPEN (run `top_signoff_5`): it passes every check of the sign-off
+command but the drop, which stands open as a fault of the command's model
+(see Status). Flat timing across the hierarchy fails on setup into the
+banks by 7.6 ps on it. The top's flow and RTL have changed since (the
+broadcast registers at the middle of their halves, far clock sinks on near
+leaves, more hold uncertainty at the half merge registers, and the entry
+word register's load enable from a flop beside it), so the top rows of
+this table describe a top that the current sources no longer build.
+`make signoff` from a clean checkout at commit `74e82d8` (run
+`signoff_run_1`, under Status) rebuilt the bank to the same figures and
+signed it off, and rebuilt the top to the end of its ECO stage; its
+sign-off did not run to the end. All runs are recorded in
+[runs/](runs/runs.rst).
 
 | Target (the specification's limit) | Measured | Run |
 |---|---|---|
@@ -102,53 +100,58 @@ figure):
   the far west banks and the west copy hangs on the east hub of the tree,
   sharing only its root with the west banks (19.3 ps of CRPR against
   97.4 ps of clock OCV).
-- The rebuilt top. The flow now places the broadcast registers at the
-  middle of their halves (commit `7b2faa7`) and moves every register more
-  than 45 um from its clock driver onto a near leaf of its clock domain
-  (commit `8831110`), which cleared the two clock items of run
-  `top_final_4` (88.6 ps of clock-pin slew, 70.7 ps of port skew): run
-  `top_final_5` passes the clock check with 42.9 ps and 47.1 ps. After its
-  ECO stage (run `top_eco_7`), flat setup into every bank passes with
-  +89.8 ps or more (`flat_timing_6`). It is not closed: its setup misses
-  by 28.1 ps at SS on 53 endpoints (the top's own paths from
-  `u_col_bus.read_delay[23]`), because the ECO stage's routing rounds ran
-  out on three stops of the router at pins without access points, rounds 5
-  and 6 were run by hand, and the stage's second pass, which reads the
-  extracted result, did not run; and flat hold from the banks misses by
-  2.8 ps at SS into a west half merge register on a late leaf. The stage
-  now counts those stops apart from its rounds (commit `7dacdae`) and runs
-  a second pass on a miss, and the flow gives the half merge registers
-  20 ps more hold uncertainty (commit `704a953`); neither has been run.
-  The whole sign-off run on it (`top_signoff_6`) passes 27 checks, DRC,
-  LVS, equivalence, gate-level simulation, mutants and levels among them,
-  fails only the setup item of slack and leaves the drop open under its
-  tool row; `make scan-shift`, `make check-targets`, `make ir-top` (1.06%
-  and 1.02%) and `make ir-sum` (2.05% and 2.26%) pass on it.
+- The top built by the current sources. The flow now places the
+  broadcast registers at the middle of their halves (commit `7b2faa7`),
+  moves every register more than 45 um from its clock driver onto a near
+  leaf of its clock domain (commit `8831110`), and gives the half merge
+  registers 20 ps more hold uncertainty (commit `704a953`); the entry word
+  register's load enable comes from a flop beside it (commit `f0db398`,
+  for the -28.1 ps setup miss of run `top_signoff_6`). The last whole
+  sign-off of such a top (`top_signoff_6`, on `top_eco_7`, before the
+  last two changes) passed 27 checks and failed only that setup item.
+- `make signoff` from a clean checkout (run `signoff_run_1`, commit
+  `74e82d8`, [record](runs/signoff_run_1.rst)) did not finish within the
+  session. The bank came out with the same figures as `bank_eco_3` and
+  SIGNOFF PASS. The top's first ECO pass took setup from -84.7 ps to
+  -17.6 ps at SS by its own extraction, so a second pass ran, which left
+  -13.4 ps. The run was stopped when the top's sign-off began, and the
+  sign-off command's timing group alone was run on the result: setup
+  misses by 13.4 ps at SS on 26 endpoints, from the reset synchronizer's
+  output register (`u_reset.u_sync_reset.q`, on a late leaf of the tree)
+  into its fan-out, and the port-register skew by 7.8 ps at SS
+  (`u_key_pipe.input_key[18]`, 4 of 175 port registers over 50 ps; 3.4 ps
+  over at TT, 0.4 ps at FF). Hold (+8.6 ps), slew, capacitance and the
+  other timing items pass, and the entry word path of `top_signoff_6` no
+  longer misses. `make scan-shift` passes on it. Its DRC, LVS, the rest of
+  the sign-off, flat timing and the drop checks have not run.
+  It takes longer than one session can hold: 55 minutes for the bank's
+  flow, 2 hours 18 minutes for the top's flow beside the bank's ECO stage
+  and sign-off, and about 50 minutes for each ECO pass of the top, whose
+  routing rounds run over the whole die (about 10 minutes a round), before
+  the top's sign-off (about 65 minutes). Release 1.0 has not been made.
 - The specification's clock OCV figures of each pipeline edge (section
   12.4) come from run `flat_timing_6`; the bank port budgets (section
   12.4.1) still carry the figures of run `flat_timing_3`.
-- `make signoff` from a clean checkout has not been run, and release 1.0
-  has not been made. The final databases were built stage by stage.
-  `make signoff` now runs the bank's sign-off beside the top's flow and the
-  scan and target checks beside the top's sign-off, with 12 threads in the
-  foreground and 3 beside. By the stage times of runs `bank_final_5`,
-  `bank_eco_3`, `top_final_5` and `top_eco_7` it takes six to seven
-  hours, most of it in the routing of the top (72 minutes), its global
-  route with repair (35 minutes) and its ECO stage (about an hour a pass).
+  `scripts/port_budget_tables.py` prints those tables from a flat timing
+  run; it has not yet run on a top built by the current sources.
 - The bank's drop on VSS rose from 0.52% to 0.79% against its 0.8% after
   the ECO stage, at a hold buffer of the logic strip that was there before
   it. The cause of the rise was not found.
 - The full-table run of the top bench (about 4.5 million cycles) is outside
   the sign-off run list because of its length and passes through
   `make sim-full`.
-- A clean-clone CI run at commit `704a953` passed all 12 steps in 20
-  minutes 18 seconds with little else on the machine, 18 seconds over the
-  aim of 20 (19 minutes 43 seconds at commit `b217ca9`). The top's mutant
-  check (1,218 s on 13 threads) is the longest step and sets the time; in
-  it the two `spread` runs take 130 to 148 s each on the mutant build,
-  against 19 s or less for every other run (read at `b217ca9`). The top
-  bench's runs take 44 to 55 s, over the 40 s that the sign-off command
-  asks for.
+- CI time. A clean-clone CI run at commit `704a953` passed all 12 steps
+  in 20 minutes 18 seconds on an otherwise idle machine, 18 seconds over
+  the aim of 20, set by the top's mutant check (1,218 s on 13 threads), in
+  which the two `spread` runs take 130 to 148 s each on the mutant build.
+  The spread runs now stage the next rule while the current one lands and
+  simulate 5% fewer cycles (commit `70ae4e1`); the top bench's runs then
+  took 47 s together under load, still over the 40 s that the sign-off
+  command asks for. A clean-clone CI run at commit `70ae4e1` passed all 12
+  steps, but niced beside `make signoff` (32 minutes), so its time says
+  nothing of the aim; an idle-machine figure has not been taken. Cutting
+  the fills of the spread runs was tried and dropped, since two mutants of
+  the row hold registers then survived.
 
 ## Using the repository
 
