@@ -33,7 +33,7 @@ acl_bank-eco-views        5         3,640 s       pass
 signoff-bank              5         1,235 s       pass, SIGNOFF PASS
 acl_top-eco               14        6,259 s       pass, two passes
 scan-shift                1         168 s         pass, beside the top's sign-off
-check-targets             2         not ended     stopped with the run
+check-targets             2         about 330 s   pass, beside the top's sign-off
 signoff-top               12        not ended     stopped with the run
 flat-timing, ir-top,      2         not run
 ir-sum
@@ -121,7 +121,13 @@ traced further.
 
 The whole sign-off of the top, the flat timing and the drop checks did not
 run on this result. ``make scan-shift`` passed (acl_bank 4 chains, 2,054
-values compared; acl_top 9 chains, 9,763 values compared).
+values compared; acl_top 9 chains, 9,763 values compared), and so did
+``make check-targets`` (bank utilization 54.26%, channels 10 um, SLVT
+6.95% of the bank's and 4.01% of the top's standard cells, and the clock
+reports at every mode and corner). Its clock report gives 207.1 ps of slew
+at the input of ``clkbuf_far_1`` at TT, one of the leaf copies that the
+tree step puts beside far registers; no limit judges it there, and it was
+not traced.
 
 The routed top is in ``acl_top_signoff_run_1_routed.png``, scaled from the
 flow's final routing view as ``make pictures`` does.

@@ -122,8 +122,9 @@ figure):
   (`u_key_pipe.input_key[18]`, 4 of 175 port registers over 50 ps; 3.4 ps
   over at TT, 0.4 ps at FF). Hold (+8.6 ps), slew, capacitance and the
   other timing items pass, and the entry word path of `top_signoff_6` no
-  longer misses. `make scan-shift` passes on it. Its DRC, LVS, the rest of
-  the sign-off, flat timing and the drop checks have not run.
+  longer misses. `make scan-shift` and `make check-targets` pass on it.
+  Its DRC, LVS, the rest of the sign-off, flat timing and the drop checks
+  have not run.
   It takes longer than one session can hold: 55 minutes for the bank's
   flow, 2 hours 18 minutes for the top's flow beside the bank's ECO stage
   and sign-off, and about 50 minutes for each ECO pass of the top, whose
