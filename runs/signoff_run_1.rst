@@ -35,7 +35,7 @@ acl_top-eco               14        6,259 s       pass, two passes
 scan-shift                1         168 s         pass, beside the top's sign-off
 check-targets             2         about 330 s   pass, beside the top's sign-off
 signoff-top               12        not ended     stopped with the run
-flat-timing, ir-top,      2         not run
+flat-timing, ir-top,      2         not run       flat timing then run by hand, below
 ir-sum
 ========================  ========  ============  =============================================
 
@@ -119,8 +119,29 @@ The port skew miss is new: ``u_key_pipe.input_key[18]`` takes its clock
 57.8 ps after the mean of the port registers at SS. Neither has been
 traced further.
 
-The whole sign-off of the top, the flat timing and the drop checks did not
-run on this result. ``make scan-shift`` passed (acl_bank 4 chains, 2,054
+Flat timing was then run by hand on the two levels' results
+(``make flat-timing FLAT_TOP_SIGNOFF=build/signoff_partial/acl_top_timing
+CHECKS_THREADS=3``, 6 minutes, the timing group's run standing in for the
+top's own sign-off run): it fails at SS in ``func`` on two negative
+slacks and passes the other three sessions::
+
+    setup    all               -13.4 ps  u_reset.u_sync_reset.q -> _31186_/D
+    setup    into_bank          94.4 ps  u_broadcast_west/lk_key[16] -> u_bank4/key_s0[16]
+    setup    from_bank          -1.6 ps  u_bank0/hit_match -> u_merge.u_west.half_index[0]
+    hold     all                12.2 ps  u_cmd.slot[1] -> u_cmd.command_slot[1]
+    hold     into_bank         100.3 ps  u_update.col_in_index[17] -> u_bank2/column_index_s0[3]
+    hold     from_bank          16.7 ps  u_bank5/hit_match -> u_merge.u_west.half_hit
+
+Hold from the banks into the half merge registers now passes with
++16.7 ps at SS (-2.8 ps on run top_eco_7), with the 20 ps of extra hold
+uncertainty that the flow gives those registers. Setup from ``hit_match``
+of ``u_bank0`` into the west half merge register misses by 1.6 ps flat,
+where the top's own timing gives the top's half +3.8 ps; the edge carries
+90.6 ps of clock OCV with 19.0 ps of CRPR, since the path's common clock
+pin is the root buffer of the register tree.
+
+The whole sign-off of the top and the drop checks did not run on this
+result. ``make scan-shift`` passed (acl_bank 4 chains, 2,054
 values compared; acl_top 9 chains, 9,763 values compared), and so did
 ``make check-targets`` (bank utilization 54.26%, channels 10 um, SLVT
 6.95% of the bank's and 4.01% of the top's standard cells, and the clock

@@ -123,8 +123,13 @@ figure):
   over at TT, 0.4 ps at FF). Hold (+8.6 ps), slew, capacitance and the
   other timing items pass, and the entry word path of `top_signoff_6` no
   longer misses. `make scan-shift` and `make check-targets` pass on it.
-  Its DRC, LVS, the rest of the sign-off, flat timing and the drop checks
-  have not run.
+  Flat timing, run by hand on it, passes hold from the banks with
+  +16.7 ps at SS (the half merge registers' extra hold uncertainty closed
+  the -2.8 ps of `top_eco_7`) and setup into the banks with +94.4 ps, and
+  fails on the reset fan-out (-13.4 ps) and on setup from `hit_match` of
+  `u_bank0` into the west half merge register (-1.6 ps, 90.6 ps of clock
+  OCV). Its DRC, LVS, the rest of the sign-off and the drop checks have
+  not run.
   It takes longer than one session can hold: 55 minutes for the bank's
   flow, 2 hours 18 minutes for the top's flow beside the bank's ECO stage
   and sign-off, and about 50 minutes for each ECO pass of the top, whose
