@@ -139,7 +139,10 @@ figure):
   12.4) come from run `flat_timing_6`; the bank port budgets (section
   12.4.1) still carry the figures of run `flat_timing_3`.
   `scripts/port_budget_tables.py` prints those tables from a flat timing
-  run; it has not yet run on a top built by the current sources.
+  run. On the flat timing of run `signoff_run_1` the key inputs arrive
+  533.7 ps after the bank's reference clock at SS (675.9 ps in the
+  specification's table); the specification has not been restated from
+  it, since that top is not closed.
 - The bank's drop on VSS rose from 0.52% to 0.79% against its 0.8% after
   the ECO stage, at a hold buffer of the logic strip that was there before
   it. The cause of the rise was not found.
