@@ -1026,18 +1026,38 @@ edge. A bank's flops see ``clk`` at its pin plus the bank's own insertion
 delay (about 320 ps at SS, from the bank's views), so the top's registers of
 each half hang on the hub behind a pad of buffers that brings them level
 with the latest bank, and a bank that then leads its half gets delay buffers
-at the head of its chain. The clock gates' tree of the tables takes the pad
-of the west half. A bank and its half's broadcast and merge registers thus
-share the root and the whole trunk, and only the bank's chain and insertion
-and the top's pad and branches differ under OCV.
+at the head of its chain. The clock gates' tree of the tables hangs on the
+root path and gets a pad of its own, set on the mean of its registers. A
+bank and its half's broadcast and merge registers thus share the root and
+the whole trunk, and only the bank's chain and insertion and the top's pad
+and branches differ under OCV.
 
-The builder clusters sinks by place but can leave a register in a cluster
-whose leaf buffer stands far off, reached through its own clock-net repair
-buffers. Every register more than 45 um from the cell that drives its clock
-therefore moves onto the nearest leaf of its own clock domain within 45 um,
-or, where there is none, onto a copy of its leaf buffer placed beside it on
-the same input net, so that it keeps a leaf's arrival and a short leaf
-wire; repair buffers left without a load are removed.
+The builder clusters sinks by place but can leave a leaf buffer, or a
+register, far from the cell that drives it, reached through its own
+clock-net repair buffers. Such long clock nets extract up to 27 ps a stage
+away from their estimate at SS. Every leaf buffer more than 60 um
+from its driver therefore moves onto a branch net whose driver stands within
+60 um, where one with a fitting arrival exists. Every register more than
+45 um from the cell that drives its clock moves onto the nearest leaf of
+its own clock domain within 45 um, or, where there is none, onto a copy of
+its leaf buffer placed beside it on the same input net. Repair buffers left
+without a load are removed. The broadcast and merge registers of each half
+stand at the spine centre, where both halves' trees end, and each of them
+that the builder hung on the other half's tree moves onto a leaf of its own
+half within 80 um, so that it shares the trunk with its half's banks.
+
+Below the pads, each leaf whose registers lead the upper quarter of their
+group (a hub or the gates' tree) by more than half a buffer delay gets
+BUFx4 delay buffers at its input, so that the arrivals close up from below
+towards the latest leaves.
+
+On the routed top, the ECO stage reads the extracted arrivals. A port
+register of ``clk`` more than 40 ps from the mean arrival of the top's
+registers moves onto the leaf of its own clock domain within 45 um whose
+registers are nearest the mean, which keeps 10 ps of the port skew limit
+for the routing of the changed nets. The output register of the core reset
+synchronizer, which launches into about 800 ps of control logic across the
+strip, moves onto the earliest leaf within 45 um.
 
 ``reg_clk`` enters at the west edge and has a tree of its own for the
 ``reg_clk`` flops at the west end of the spine.

@@ -67,4 +67,5 @@ top_eco_7       acl_top    sign-off        -28.1      -433        +10.0      0  
 flat_timing_6   both       flat timing     -28.1      not read    -2.8       not run   not run     not read
 signoff_run_1   acl_bank   sign-off        +24.8      0           +6.4       0         0           4,857
 signoff_run_1   acl_top    timing only     -13.4      -182        +8.6       not read  not run     4,375
+top_cts_3       acl_top    global route    +1.2       0           +15.1      0         not run     4,352
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========

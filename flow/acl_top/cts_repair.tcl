@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] geometry.tcl]
 source [file join [file dirname [info script]] .. common clock_tree.tcl]
+source [file join [file dirname [info script]] cts_balance.tcl]
 source /opt/signoff/sdc.tcl
 
 set block [ord::get_db_block]
@@ -317,15 +318,67 @@ foreach bank $::bank_clock_pins {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Far leaves onto a near branch
+# ----------------------------------------------------------------------------
+
+# The builder clusters the leaves of this long strip onto branch buffers up
+# to 210 um away, and its clock-net repair then strings repeaters out to
+# them. Those long nets extract up to 27 ps a stage away from their
+# estimate, and in run signoff_run_1 the leaves so fed reached their
+# registers about 100 ps after leaves beside them (clkbuf_leaf_27_clk_regs
+# 136 um from its branch, 1043.6 ps against 943.0 ps for
+# clkbuf_leaf_9_clk_regs at SS with the derates), which set both the reset
+# fan-out setup miss and the port skew of u_key_pipe.input_key[18]. Each
+# leaf more than 60 um from its driver moves onto the branch within 60 um
+# whose arrival is nearest to that of the other leaves.
+lassign [rehang_far_leaves [$block findNet clk] 60.0 16] moved removed
+puts "Moved $moved far leaf buffers onto a near branch, removed $removed repeaters left without a load"
+
+# ----------------------------------------------------------------------------
+# Far registers onto a near leaf
+# ----------------------------------------------------------------------------
+
+# In run top_final_4 the builder left registers up to 143 um from the buffer
+# that fed them: u_col_bus.read_delay[23] hung on a leaf 336 um to its west
+# through three of the builder's clock-net repair buffers (88.6 ps of clock
+# slew at TT against 60), four u_cmd.slot registers stood 75 um from their
+# leaf (72.6 ps), and the reset synchronizer of the register port 119 um
+# from its branch buffer (70.6 ps). Each register more than 45 um from its
+# driver moves onto the nearest leaf of its own clock domain within 45 um;
+# where there is none, its leaf buffer is copied beside it, on the same
+# input net, so it keeps a leaf's arrival. On that database 29 registers
+# moved, 2 repair buffers were left without a load and removed, and 5
+# copies were made.
+set tree_nets [concat [clock_tree_nets [$block findNet clk]] [clock_tree_nets [$block findNet reg_clk]]]
+lassign [rehang_far_registers $tree_nets 45.0] moved removed
+puts "Moved $moved far registers onto a near leaf, removed $removed repeaters left without a load"
+
+# The merge and broadcast registers of both halves sit at the spine centre,
+# where the far ends of both halves' trees meet, and in run signoff_run_1
+# the builder put those of the west half merge on leaves of the east tree.
+# They then shared only the root with the west banks, and flat timing paid
+# 90.6 ps of clock OCV from hit_match of u_bank0 into half_index[0] (review
+# finding R13). Each such register moves onto the leaf of its own half
+# within 80 um whose arrival is nearest the half's mean; one left far from
+# that leaf gets a copy of the leaf buffer beside it below.
+lassign [hang_on_own_half $::hubs 80.0] moved left
+puts "Moved $moved half registers onto a leaf of their own half, $left with none within 80 um"
+if {$left > 0} {
+  error "$left broadcast or merge registers have no leaf of their own half within 80 um"
+}
+set tree_nets [concat [clock_tree_nets [$block findNet clk]] [clock_tree_nets [$block findNet reg_clk]]]
+puts "Copied [copy_far_leaf_buffers $tree_nets 45.0] leaf buffers beside far registers"
+
+# ----------------------------------------------------------------------------
 # Register pads below the hubs
 # ----------------------------------------------------------------------------
 
 # A bank's registers lie its insertion delay behind its clock pin, so the
 # top's registers are moved later by a chain of buffers at each hub, on the
-# register side, until they meet the latest bank. The gates' tree takes the
-# pad of the west half, where its gates stand. Each half is padded on its
-# own mean, so the two halves stay balanced against each other, and every
-# bank that then leads the top gets delay buffers at the head of its chain.
+# register side, until they meet the latest bank. Each hub and the gates'
+# tree is padded on its own mean, so they stay balanced against each other,
+# and every bank that then leads the top gets delay buffers at the head of
+# its chain.
 proc bank_flops {bank corner} {
   return [expr {[pin_arrival "$bank/clk" $corner] + [dict get $::insertion $corner]}]
 }
@@ -359,7 +412,9 @@ proc half_means {corner} {
 }
 
 # Pad points: each hub with its loads other than the bank chains, and each
-# other arm of the root path with the west half, as {side net loads}
+# other arm of the root path, as {name net loads}. Each point is padded on
+# the mean of the registers below it, so the gates' tree no longer takes the
+# count of the west half.
 set pad_points {}
 dict for {side hub} $::hubs {
   set loads {}
@@ -370,9 +425,26 @@ dict for {side hub} $::hubs {
   }
   lappend pad_points [list $side $hub $loads]
 }
+set arm_index 0
 foreach arm $::side_arms {
   lassign $arm net iterm
-  lappend pad_points [list west $net [list $iterm]]
+  lappend pad_points [list "arm_$arm_index" $net [list $iterm]]
+  incr arm_index
+}
+
+# Mean slow arrival of the registers below each pad point, as a dict
+proc point_means {points} {
+  set arrivals [register_arrivals]
+  set means [dict create]
+  foreach point $points {
+    lassign $point name net loads
+    set mean [mean_of $arrivals [registers_below $loads]]
+    if {$mean eq ""} {
+      error "no register with a clk arrival below pad point $name"
+    }
+    dict set means $name $mean
+  }
+  return $means
 }
 
 set ::pad_names 0
@@ -406,34 +478,48 @@ foreach bank $::bank_clock_pins {
 }
 set per_buffer 24.0
 for {set round 0} {$round < 4} {incr round} {
-  set means [half_means slow]
-  puts [format "Latest bank registers at %.1f ps at SS, top halves at %.1f ps (west) and %.1f ps (east)" \
-    $target [dict get $means west] [dict get $means east]]
-  set counts [dict map {side mean} $means { expr {int(floor(($target - $mean) / $per_buffer))} }]
-  if {[dict get $counts west] < 1 && [dict get $counts east] < 1} {
+  set means [point_means $pad_points]
+  set line [format "Latest bank registers at %.1f ps at SS, top registers at" $target]
+  dict for {name mean} $means {
+    append line [format " %.1f ps (%s)" $mean $name]
+  }
+  puts $line
+  set counts [dict map {name mean} $means { expr {int(floor(($target - $mean) / $per_buffer))} }]
+  if {[tcl::mathfunc::max {*}[dict values $counts]] < 1} {
     break
   }
   set next_points {}
   foreach point $pad_points {
-    lassign $point side net loads
-    set count [dict get $counts $side]
+    lassign $point name net loads
+    set count [dict get $counts $name]
     if {$count >= 1} {
       set net [insert_pad $net $loads $count]
     }
-    lappend next_points [list $side $net $loads]
+    lappend next_points [list $name $net $loads]
   }
   set pad_points $next_points
-  set after [half_means slow]
+  set after [point_means $pad_points]
   set added 0.0
   set buffers 0
-  dict for {side count} $counts {
+  dict for {name count} $counts {
     if {$count >= 1} {
-      set added [expr {$added + [dict get $after $side] - [dict get $means $side]}]
+      set added [expr {$added + [dict get $after $name] - [dict get $means $name]}]
       incr buffers $count
     }
   }
   set per_buffer [expr {max(5.0, $added / $buffers)}]
 }
+
+# ----------------------------------------------------------------------------
+# Leaf delay trim
+# ----------------------------------------------------------------------------
+
+# Below the pads, leaves that lead the upper quarter of their pad point's
+# registers get BUFx4 delay at their input, so that the register tree's
+# arrivals close up from below towards its latest leaves.
+set groups [lmap point $pad_points {list [lindex $point 0] [lindex $point 2]}]
+puts "Inserted [trim_leaves [$block findNet clk] $groups 0.75 $per_buffer $::root_buffer] leaf delay buffers"
+puts [format "Top registers after the trim:%s" [join [lmap {name mean} [point_means $pad_points] {format " %.1f ps (%s)" $mean $name}] ""]]
 
 # Delay at the head of each chain for the banks that lead the top
 set means [half_means slow]
@@ -450,27 +536,6 @@ foreach bank $::bank_clock_pins {
   puts [format "%s leads the top's %s half by %.1f ps at SS: %d delay buffers at its hub" $bank $side $lead $count]
 }
 estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Far registers onto a near leaf
-# ----------------------------------------------------------------------------
-
-# In run top_final_4 the builder left registers up to 143 um from the buffer
-# that fed them: u_col_bus.read_delay[23] hung on a leaf 336 um to its west
-# through three of the builder's clock-net repair buffers (88.6 ps of clock
-# slew at TT against 60), four u_cmd.slot registers stood 75 um from their
-# leaf (72.6 ps), and the reset synchronizer of the register port 119 um
-# from its branch buffer (70.6 ps). Each register more than 45 um from its
-# driver moves onto the nearest leaf of its own clock domain within 45 um;
-# where there is none, its leaf buffer is copied beside it, on the same
-# input net, so it keeps a leaf's arrival. On that database 29 registers
-# moved, 2 repair buffers were left without a load and removed, and 5
-# copies were made.
-set tree_nets [concat [clock_tree_nets [$block findNet clk]] [clock_tree_nets [$block findNet reg_clk]]]
-lassign [rehang_far_registers $tree_nets 45.0] moved removed
-puts "Moved $moved far registers onto a near leaf, removed $removed repeaters left without a load"
-set tree_nets [concat [clock_tree_nets [$block findNet clk]] [clock_tree_nets [$block findNet reg_clk]]]
-puts "Copied [copy_far_leaf_buffers $tree_nets 45.0] leaf buffers beside far registers"
 
 # ----------------------------------------------------------------------------
 # Stray registers on their own leaf buffer
