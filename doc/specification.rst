@@ -1051,13 +1051,17 @@ group (a hub or the gates' tree) by more than half a buffer delay gets
 BUFx4 delay buffers at its input, so that the arrivals close up from below
 towards the latest leaves.
 
-On the routed top, the ECO stage reads the extracted arrivals. A port
-register of ``clk`` more than 40 ps from the mean arrival of the top's
-registers moves onto the leaf of its own clock domain within 45 um whose
-registers are nearest the mean, which keeps 10 ps of the port skew limit
-for the routing of the changed nets. The output register of the core reset
-synchronizer, which launches into about 800 ps of control logic across the
-strip, moves onto the earliest leaf within 45 um.
+On the routed top, the ECO stage reads the extracted arrivals. A leaf whose
+port registers of ``clk`` lead the mean arrival of the top's registers by
+more than 40 ps takes BUFx4 delay buffers at its input, one for each 24 ps
+of their mean lead, and a port register that trails the mean by more than
+40 ps moves onto the leaf of its own clock domain within 45 um whose
+registers are nearest the mean, at most four onto one leaf. The 10 ps left
+of the port skew limit cover the routing of the changed nets. The output
+register of the core reset synchronizer, which launches into over 800 ps
+of control logic across the strip, moves onto the earliest leaf within
+45 um that does not lead the mean by more than 40 ps, since it also counts
+as a port register.
 
 ``reg_clk`` enters at the west edge and has a tree of its own for the
 ``reg_clk`` flops at the west end of the spine.

@@ -68,4 +68,5 @@ flat_timing_6   both       flat timing     -28.1      not read    -2.8       not
 signoff_run_1   acl_bank   sign-off        +24.8      0           +6.4       0         0           4,857
 signoff_run_1   acl_top    timing only     -13.4      -182        +8.6       not read  not run     4,375
 top_cts_3       acl_top    global route    +1.2       0           +15.1      0         not run     4,352
+top_final_6     acl_top    detailed route  -121.7 (f) -43,059 (f) -25.5 (f)  0         0           not read
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========

@@ -3,6 +3,7 @@
 # ============================================================================
 
 # Port and reset register clocks are set on the extracted arrivals ahead of
-# the repair.
-set eco_level_steps [file join [file dirname [info script]] port_clocks.tcl]
+# the repair. The step creates clock nets, so it runs inside the incremental
+# global route (run top_eco_8 stopped on three delay nets without guides).
+set eco_level_steps_incremental [file join [file dirname [info script]] port_clocks.tcl]
 source [file join [file dirname [info script]] .. common eco.tcl]

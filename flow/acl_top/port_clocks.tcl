@@ -5,11 +5,13 @@
 # The tree step balances on estimated wires. After routing, the leaves of
 # run signoff_run_1 came out up to 45 ps from their estimate, which left
 # u_key_pipe.input_key[18] 57.8 ps behind the mean at SS and the core reset
-# register on a late leaf. Here, on the extracted arrivals, each port
-# register of clk that stands more than port_clock_reach from the mean of
-# the top's registers moves onto the leaf within leaf_reach um whose
-# registers are nearest the mean. The guard of 10 ps inside the limit of
-# 50 ps covers the routing and extraction of the changed nets.
+# register on a late leaf. Here, on the extracted arrivals, a leaf whose
+# port registers lead the mean of the top's registers by more than
+# port_clock_reach takes delay buffers at its input, a port register that
+# trails it by as much moves onto the leaf within leaf_reach um whose
+# registers are nearest the mean, and the core reset register takes the
+# earliest leaf within reach. The guard of 10 ps inside the limit of 50 ps
+# covers the routing and extraction of the changed nets.
 
 source [file join [file dirname [info script]] .. common clock_tree.tcl]
 
@@ -122,11 +124,12 @@ proc best_leaf {name leaves score} {
 # Port registers
 # ----------------------------------------------------------------------------
 
-# Registers behind an input port or ahead of an output port. The resets,
-# the scan enable and the register port (reg_clk) are left out.
+# Registers behind an input port or ahead of an output port in mode func.
+# The resets, the scan enable, the scan ports (limit of 0.5 ns in mode
+# shift) and the register port (reg_clk) are left out.
 set port_regs {}
 foreach port [get_ports -filter "direction == input"] {
-  if {[get_full_name $port] in {clk rst_n scan_en}} {
+  if {[get_full_name $port] in {clk rst_n scan_en} || [string match scan_in* [get_full_name $port]]} {
     continue
   }
   foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
@@ -134,6 +137,9 @@ foreach port [get_ports -filter "direction == input"] {
   }
 }
 foreach port [get_ports -filter "direction == output"] {
+  if {[string match scan_out* [get_full_name $port]]} {
+    continue
+  }
   foreach cell [get_fanin -to $port -startpoints_only -only_cells] {
     lappend port_regs [[sta::sta_to_db_inst $cell] getName]
   }
@@ -146,48 +152,108 @@ foreach name [lsort -unique $names] {
   }
 }
 
+# Every arrival is read ahead of the first change, since a changed net
+# loses its extracted parasitics.
 set mean [mean_arrival]
 set leaves [leaf_arrivals]
+set offsets [dict create]
+foreach name $port_regs {
+  dict set offsets $name [expr {[arrival_ps [dict get $clk_pins $name]] - $mean}]
+}
 puts [format "Port registers of clk: %d, mean clock arrival of the top's registers %.1f ps" \
   [llength $port_regs] $mean]
-set moved 0
+
+# Leading port registers: their leaf is delayed as a whole, by BUFx4 of
+# about 24 ps each at SS at the input of its buffer, on the mean offset of
+# its leading port registers, so that the other registers of the leaf keep
+# their place beside it.
+set leading [dict create]
 foreach name $port_regs {
-  set offset [expr {[arrival_ps [dict get $clk_pins $name]] - $mean}]
-  if {abs($offset) <= $port_clock_reach} {
+  set offset [dict get $offsets $name]
+  if {$offset < -$port_clock_reach} {
+    set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+    dict lappend leading [$net getName] $offset
+  }
+}
+
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delayed 0
+dict for {net_name leads} $leading {
+  set lead [expr {-[tcl::mathop::+ {*}$leads] / [llength $leads]}]
+  set count [expr {int(round($lead / 24.0))}]
+  set driver [clock_net_driver [$block findNet $net_name]]
+  if {$count < 1 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    puts [format "Leaf %s: %d port registers lead the mean by %.1f ps, not delayed" \
+      $net_name [llength $leads] $lead]
     continue
   }
-  set leaf [best_leaf $name $leaves [list arrival [list expr "abs(\$arrival - $mean)"]]]
+  set input [$driver findITerm A]
+  set previous [$input getNet]
+  lassign [$driver getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set name "clk_port_delay_$delayed"
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set previous $net
+    incr delayed
+  }
+  $input disconnect
+  $input connect $previous
+  puts [format "Leaf %s: %d port registers lead the mean by %.1f ps, %d delay buffers" \
+    $net_name [llength $leads] $lead $count]
+}
+
+# Trailing port registers move one by one, at most four onto any leaf. The
+# core reset register is left to its own step below.
+set added [dict create]
+set moved 0
+foreach name $port_regs {
+  set offset [dict get $offsets $name]
+  if {$offset <= $port_clock_reach || [string match {u_reset.u_sync_reset.q*} $name]} {
+    continue
+  }
+  set open_leaves [dict filter $leaves script {net entry} {
+    expr {![dict exists $added $net] || [dict get $added $net] < 4}
+  }]
+  set leaf [best_leaf $name $open_leaves [list arrival [list expr "abs(\$arrival - $mean)"]]]
   if {$leaf eq "" || abs([lindex [dict get $leaves $leaf] 0] - $mean) >= abs($offset)} {
     puts [format "Port register %s at %+.1f ps from the mean, no nearer leaf within %.0f um" \
       $name $offset $leaf_reach]
     continue
   }
   move_clock_pin $name $leaf
+  dict incr added $leaf
   incr moved
   puts [format "Port register %s at %+.1f ps from the mean: moved to %s at %+.1f ps" \
     $name $offset $leaf [expr {[lindex [dict get $leaves $leaf] 0] - $mean}]]
 }
-puts "Moved $moved port registers"
+puts "Delay buffers at leaves of leading port registers: $delayed; trailing port registers moved: $moved"
 
 # ----------------------------------------------------------------------------
 # Core reset register
 # ----------------------------------------------------------------------------
 
 # The output register of the core reset synchronizer launches into the
-# control logic across the whole strip, about 800 ps of logic at SS, while
-# its one load of its own clock domain that matters for hold is the
-# register stage beside it. It takes the earliest leaf within reach; hold
+# control logic across the whole strip, over 800 ps of logic at SS, while
+# its loads that matter for hold are the register stages beside it. It
+# takes the earliest leaf within reach, and, since it also counts as a port
+# register, no leaf that leads the mean by more than port_clock_reach. Hold
 # repair below sees the result.
 set reset_regs [lmap pin [get_pins -quiet u_reset.u_sync_reset.q*/CLK] {
   [sta::sta_to_db_pin $pin] getInst
 }]
-set reset_regs [lmap inst $reset_regs {$inst getName}]
 if {[llength $reset_regs] != 1} {
   error "expected one core reset output register, found [llength $reset_regs]"
 }
-set reset_reg [lindex $reset_regs 0]
-set reset_arrival [arrival_ps [dict get $clk_pins $reset_reg]]
-set leaf [best_leaf $reset_reg $leaves {arrival {expr {$arrival}}}]
+set reset_reg [[lindex $reset_regs 0] getName]
+set reset_arrival [expr {$mean + [dict get $offsets $reset_reg]}]
+set floor [expr {$mean - $port_clock_reach}]
+set leaf [best_leaf $reset_reg $leaves [list arrival [list expr "\$arrival < $floor ? 1e9 : \$arrival"]]]
 if {$leaf ne "" && [lindex [dict get $leaves $leaf] 0] < $reset_arrival - 5.0} {
   move_clock_pin $reset_reg $leaf
   puts [format "Core reset register %s at %.1f ps: moved to %s at %.1f ps" \

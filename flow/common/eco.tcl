@@ -7,7 +7,9 @@
 # for the finishing steps. The make rule runs it up to ECO_PASSES times,
 # each pass (ECO_PASS) on the result of the one before, while misses remain.
 # The level may name a script of its own to run ahead of the repair
-# (eco_level_steps) and one that sets up global routing (eco_route_setup).
+# (eco_level_steps), one to run inside the incremental global route ahead
+# of the repair (eco_level_steps_incremental), and one that sets up global
+# routing (eco_route_setup).
 
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -177,6 +179,12 @@ if {[info exists eco_route_setup]} {
   source $eco_route_setup
 }
 global_route -start_incremental
+
+# Nets that a level's own steps create or change here are known to the
+# incremental global route and get guides of their own.
+if {[info exists eco_level_steps_incremental]} {
+  source $eco_level_steps_incremental
+}
 repair_design -slew_margin $slew_margin
 # Removing a buffer left the incremental global route without a segment at
 # a pin, and repair stopped with GRT-0703 (run top_eco_3), so buffers stay.
@@ -253,14 +261,14 @@ append_env_var res_aware ENABLE_RESISTANCE_AWARE -resistance_aware 0
 global_route -end_incremental {*}$res_aware -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$::eco_tag.rpt
 
-set unguided 0
+set unguided {}
 dict for {name net} $touched {
   if {[llength [net_pins $net]] > 1 && [llength [$net getGuides]] == 0} {
-    incr unguided
+    lappend unguided $name
   }
 }
-if {$unguided > 0} {
-  error "ECO: $unguided nets to route have no global route"
+if {[llength $unguided] > 0} {
+  error "ECO: [llength $unguided] nets to route have no global route: [lrange $unguided 0 9]"
 }
 
 # ----------------------------------------------------------------------------
