@@ -33,9 +33,10 @@ command but the drop, which stands open as a fault of the command's model
 (see Status). Flat timing across the hierarchy fails on setup into the
 banks by 7.6 ps on it. The top's flow and RTL have changed since (the
 broadcast registers at the middle of their halves, far clock sinks on near
-leaves, more hold uncertainty at the half merge registers, and the entry
-word register's load enable from a flop beside it), so the top rows of
-this table describe a top that the current sources no longer build.
+leaves, more hold uncertainty at the half merge registers, the entry
+word register's load enable from a flop beside it, and the leaf balance of
+the clock tree with its ECO clock step), so the top rows of this table
+describe a top that the current sources no longer build.
 `make signoff` from a clean checkout at commit `74e82d8` (run
 `signoff_run_1`, under Status) rebuilt the bank to the same figures and
 signed it off, and rebuilt the top to the end of its ECO stage; its
@@ -135,6 +136,26 @@ figure):
   and sign-off, and about 50 minutes for each ECO pass of the top, whose
   routing rounds run over the whole die (about 10 minutes a round), before
   the top's sign-off (about 65 minutes). Release 1.0 has not been made.
+- Clock tree balance of the top (commits `2c6eb0c` and `3067eb8`, runs
+  [`top_cts_3`](runs/top_cts_3.rst), [`top_final_6`](runs/top_final_6.rst)
+  and [`top_eco_8`](runs/top_eco_8.rst)). The tree step moves leaf buffers
+  far from their branch onto a near one, hangs each half's broadcast and
+  merge registers on their own half's tree, pads the clock gates' tree on
+  its own mean and delays early leaves, so the top's register arrivals
+  after global routing spread from 911 to 955 ps at SS (5% to 95%), against
+  871 to 953 ps in `signoff_run_1`. The ECO stage sets the clocks of the
+  port registers and of the core reset register on the extracted arrivals.
+  That top is not closed: after the first ECO pass, setup misses by
+  29.2 ps on the reset fan-out and hold by 12.5 ps at FF at the result
+  registers, by the ECO's own extraction, which is worse than the first
+  pass of `signoff_run_1`; its second pass had not ended when the records
+  were written, and neither sign-off nor flat timing has run on it. The
+  reset miss has two causes that the tree cannot reach and that have not
+  been changed: the free table's gated registers hang on the clock gates'
+  tree, which shares only the root with the register tree (about 100 ps of
+  clock OCV on that path), and the reset synchronizer output enters the
+  update slot decode of the key pipe (`update_slot = core_rst_n &
+  !lookup_slot`) ahead of about 900 ps of control logic.
 - The specification's clock OCV figures of each pipeline edge (section
   12.4) come from run `flat_timing_6`; the bank port budgets (section
   12.4.1) still carry the figures of run `flat_timing_3`.
@@ -158,16 +179,19 @@ figure):
   took 47 s together under load, still over the 40 s that the sign-off
   command asks for. A clean-clone CI run at commit `70ae4e1` passed all 12
   steps, but niced beside `make signoff` (32 minutes), so its time says
-  nothing of the aim; an idle-machine figure has not been taken. Cutting
-  the fills of the spread runs was tried and dropped, since two mutants of
-  the row hold registers then survived.
+  nothing of the aim. A clean-clone CI run at commit `2c6eb0c` passed all
+  12 steps in 25 minutes 2 seconds (the top's mutant check 1,499 s), beside
+  the top's detailed routing, which used one to fourteen threads during
+  it, so an idle-machine figure after commit `70ae4e1` has still not been
+  taken. Cutting the fills of the spread runs was tried and dropped, since
+  two mutants of the row hold registers then survived.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: model tests, case check, four-state check, bench, mutant and coverage checks of both levels, the bank flow through placement with its checks, early sign-off of both levels |
-| `make signoff` | rebuilds both levels to GDS with their ECO stages and the bank's views, runs `signoff` on each level and the checks below; about five hours, with the top's flow beside the bank's ECO stage and sign-off |
+| `make signoff` | rebuilds both levels to GDS with their ECO stages and the bank's views, runs `signoff` on each level and the checks below; about six and a half hours on run `signoff_run_1`, with the top's flow beside the bank's ECO stage and sign-off |
 | `make model` | the Murphi models of the move ordering (needs the `rumur` package) |
 | `make sim-full` | the full-table run of the top testbench, outside the sign-off list |
 | `make acl_bank-final`, `make acl_top-final` | the flow of a level to GDS (other stages: `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`) |
