@@ -178,6 +178,7 @@ foreach name $port_regs {
 
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set delayed 0
+set name_index 0
 dict for {net_name leads} $leading {
   set lead [expr {-[tcl::mathop::+ {*}$leads] / [llength $leads]}]
   set count [expr {int(round($lead / 24.0))}]
@@ -191,7 +192,12 @@ dict for {net_name leads} $leading {
   set previous [$input getNet]
   lassign [$driver getLocation] x y
   for {set i 0} {$i < $count} {incr i} {
-    set name "clk_port_delay_$delayed"
+    # A later pass finds the buffers of the pass before under these names.
+    while {[$block findInst "clk_port_delay_$name_index"] ne "NULL"
+           || [$block findNet "clk_port_delay_${name_index}_net"] ne "NULL"} {
+      incr name_index
+    }
+    set name "clk_port_delay_$name_index"
     set buffer [odb::dbInst_create $block $delay_master $name]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
