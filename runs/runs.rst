@@ -19,7 +19,8 @@ had not finished when the session ended, and top_signoff_2 repeats the
 whole run on the same layout. Run signoff_run_1 is make signoff from a
 clean clone, stopped after the top's ECO stage; its top figures are the
 sign-off command's timing group alone. The row of top_eco_8 gives its
-first pass; its second pass had not ended when the table was written.
+first pass; its second pass stopped in the clock step and was not run
+again.
 
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========
 Run             Level      Stage reached   WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC count   Area (um2)
@@ -70,5 +71,5 @@ signoff_run_1   acl_bank   sign-off        +24.8      0           +6.4       0  
 signoff_run_1   acl_top    timing only     -13.4      -182        +8.6       not read  not run     4,375
 top_cts_3       acl_top    global route    +1.2       0           +15.1      0         not run     4,352
 top_final_6     acl_top    detailed route  -121.7 (f) -43,059 (f) -25.5 (f)  0         0           not read
-top_eco_8       acl_top    ECO, pass 1     -29.2 (f)  -867 (f)    -12.5 (f)  0         0           not read
+top_eco_8       acl_top    ECO, stopped    -29.2 (f)  -867 (f)    -12.5 (f)  0         0           not read
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========

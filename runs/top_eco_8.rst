@@ -58,8 +58,23 @@ buffers, and at ``u_key_pipe.lookup_tag``.
 Pass 2
 ------
 
-Pass 2 started at 13:50 on the result of pass 1. Its outcome is given in
-the table of runs once it has ended; this record was written while it ran.
+Pass 2 stopped in the clock step, at its first delay buffer::
+
+    Port registers of clk: 175, mean clock arrival of the top's registers 990.2 ps
+    Error: eco.tcl, 9 invalid command name "NULL"
+
+The buffers of pass 1 already held the names ``clk_port_delay_0`` and on,
+so the database returned no new net. The step now skips names in use
+(commit ``83971f1``). Sourced on the database of pass 1 in a session
+of its own, with its extraction, it then delays one leaf::
+
+    Leaf clknet_leaf_63_clk_regs: 15 port registers lead the mean by 41.1 ps, 2 delay buffers
+    Core reset register u_reset.u_sync_reset.q$_DFF_P_ at 1011.7 ps: no earlier leaf within 45 um
+
+The mean of the top's registers had risen from 975.9 to 990.2 ps between
+the two extractions, so the step chases a moving mean from pass to pass.
+Pass 2 was not run again within the session, so this run ends after pass
+1, with no filled or streamed result and no sign-off.
 
 Against run signoff_run_1
 -------------------------
