@@ -183,8 +183,9 @@ figure):
   nothing of the aim. A clean-clone CI run at commit `2c6eb0c` passed all
   12 steps in 25 minutes 2 seconds (the top's mutant check 1,499 s), beside
   the top's detailed routing, which used one to fourteen threads during
-  it, so an idle-machine figure after commit `70ae4e1` has still not been
-  taken. Cutting the fills of the spread runs was tried and dropped, since
+  it, and one at commit `0f70e0e` passed all 12 in 27 minutes 15 seconds,
+  niced beside an ECO pass of the top, so an idle-machine figure after
+  commit `70ae4e1` has still not been taken. Cutting the fills of the spread runs was tried and dropped, since
   two mutants of the row hold registers then survived.
 
 ## Using the repository
