@@ -19,8 +19,8 @@ had not finished when the session ended, and top_signoff_2 repeats the
 whole run on the same layout. Run signoff_run_1 is make signoff from a
 clean clone, stopped after the top's ECO stage; its top figures are the
 sign-off command's timing group alone. The row of top_eco_8 gives its
-first pass; its second pass stopped in the clock step and was not run
-again.
+first pass; its second pass stopped in the clock step, and run again it
+was stopped as not converging.
 
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========
 Run             Level      Stage reached   WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC count   Area (um2)

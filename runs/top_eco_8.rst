@@ -73,8 +73,14 @@ of its own, with its extraction, it then delays one leaf::
 
 The mean of the top's registers had risen from 975.9 to 990.2 ps between
 the two extractions, so the step chases a moving mean from pass to pass.
-Pass 2 was not run again within the session, so this run ends after pass
-1, with no filled or streamed result and no sign-off.
+
+Pass 2 was then run again by hand with the fix (12 threads). Its setup
+repair ended at -43.4 ps on its own estimate, at
+``u_col_bus.entry_word[16]/D``, against -29.2 ps extracted before it, with
+127 cells resized and 99 hold buffers, and its routing left 11 violations
+after the first round. It was stopped in its second round, since it was
+not converging and the session was ending. The run therefore ends after
+pass 1, with no filled or streamed result and no sign-off.
 
 Against run signoff_run_1
 -------------------------

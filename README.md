@@ -149,8 +149,9 @@ figure):
   29.2 ps on the reset fan-out and hold by 12.5 ps at FF at the result
   registers, by the ECO's own extraction, which is worse than the first
   pass of `signoff_run_1`. Its second pass stopped on a name clash of the
-  clock step's delay buffers (fixed since) and was not run again, and
-  neither sign-off nor flat timing has run on it. The
+  clock step's delay buffers (fixed since); run again, its repair ended at
+  -43.4 ps on its own estimate and it was stopped as not converging.
+  Neither sign-off nor flat timing has run on it. The
   reset miss has two causes that the tree cannot reach and that have not
   been changed: the free table's gated registers hang on the clock gates'
   tree, which shares only the root with the register tree (about 100 ps of
