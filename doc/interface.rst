@@ -351,7 +351,10 @@ that the reset has cleared. It reports the reset only once it has left it, so
 ``STATUS`` shows the ``RESULT`` ``RESET`` of a core reset no earlier than the
 fourth rising edge of ``reg_clk`` after ``rst_n`` rises. "In reset" below means
 the synchronized state. ``key_ready`` falls in the first cycle in which the
-core is in reset. The registered outputs (``res_*``, ``rp_ack``, ``rp_rdata``)
+core is in reset. The command logic still takes an update slot that falls in
+that cycle, so a command whose last slot it is can complete and be shown in
+``STATUS`` until the reset is reported, and the reset then clears it with the
+table. The registered outputs (``res_*``, ``rp_ack``, ``rp_rdata``)
 follow the reset one cycle later, so a result can still leave in that cycle,
 and an ``rp_ack`` that is high stays high for it. Their effects on the lookup
 and register ports are given here.

@@ -619,9 +619,19 @@ registers of that half, and a register for each bank drives the bank's
 bank leaves reset one cycle before the first key can reach it. Until it enters
 reset, the control logic can still offer operations. Each is decoded, and the
 half reset clears its strobes before they reach a bank. The sequencer and the
-command unit advance only in update slots, which the key pipeline does not
-mark while it is in reset, and what else the control logic changes in those
-cycles is cleared when it enters reset.
+command unit advance only in update slots, and what else the control logic
+changes in those cycles is cleared when it enters reset.
+
+The key pipeline marks the update slot with a register (``update_slot``) that
+it loads from the frame counter and the synchronizer output one cycle ahead.
+The command unit, sequencer and free-slot table lie up to eleven cells behind
+the mark, and a mark formed from the synchronizer output in the same cycle put
+that output's wire and fan-out at the head of the worst path of the top
+(run top_final_6). The registered mark differs only in the first cycle of a
+reset that falls on an update slot, where the control logic, still live,
+takes that slot. The half reset clears the bank strobes decoded in it, and the
+control logic loses its effect when it enters reset. In the first cycle after
+the reset the mark is low, and the control logic is still in reset then.
 
 ``key_ready`` is its register ANDed with the synchronizer output, both at the
 spine centre. In the first cycle of the reset the register still holds its
@@ -1537,6 +1547,9 @@ off ``COMMAND`` acknowledges
 reset                                              core reset gave no result
 Entry word register's load enable from a flop      run top_signoff_6, -28.1 ps at SS from the select flop
 beside it, one cycle ahead (section 4.7)           beside bank 3 through the OR of the eight selects
+Update slot mark ``update_slot`` from a register   run top_final_6, -121.7 ps at SS from the reset
+loaded one cycle ahead (section 6.2)               synchronizer output through the update slot decode into
+                                                   the free-slot table
 =================================================  ==========================================================
 
 13. Verification

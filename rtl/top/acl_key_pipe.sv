@@ -32,17 +32,20 @@ module acl_key_pipe
     if (!core_rst_n) begin
       phase       <= PHASE_SLOT;
       lookup_slot <= 1'b0;
+      update_slot <= 1'b0;
     end
     else begin
       phase       <= phase + 3'd1;
       lookup_slot <= phase != 3'd7;
+      update_slot <= phase == 3'd7;
     end
   end
 
   // lookup_slot still holds its old value in the first cycle of a core reset,
-  // so the synchronized reset closes the port in that cycle.
-  assign key_ready   = lookup_slot & core_rst_n;
-  assign update_slot = core_rst_n & !lookup_slot;
+  // so the synchronized reset closes the port in that cycle. update_slot is
+  // left as it is in that cycle, which keeps the reset net off the paths of
+  // the control logic; the control logic enters its own reset later.
+  assign key_ready = lookup_slot & core_rst_n;
 
   // ---------------------------------------------------------------------------
   // Key input register, edge 0
