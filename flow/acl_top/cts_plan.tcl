@@ -16,11 +16,11 @@ source [file join [file dirname [info script]] constraints_reload.tcl]
 # Word register freed
 # ----------------------------------------------------------------------------
 
-# place_plan.tcl held the entry word and broadcast flops firm through
-# placement. Repair and legalization may move them from here on.
+# place_plan.tcl held the entry word, read delay and broadcast flops firm
+# through placement. Repair and legalization may move them from here on.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_col_bus\.entry_word\\?\[} [$inst getName]]
+  if {[regexp {^u_col_bus\.(entry_word|read_delay)\\?\[} [$inst getName]]
       || ([regexp {^u_broadcast_(west|east)/} [$inst getName]]
           && [$inst getPlacementStatus] eq "FIRM")} {
     $inst setPlacementStatus PLACED
