@@ -72,4 +72,9 @@ signoff_run_1   acl_top    timing only     -13.4      -182        +8.6       not
 top_cts_3       acl_top    global route    +1.2       0           +15.1      0         not run     4,352
 top_final_6     acl_top    detailed route  -121.7 (f) -43,059 (f) -25.5 (f)  0         0           not read
 top_eco_8       acl_top    ECO, stopped    -29.2 (f)  -867 (f)    -12.5 (f)  0         0           not read
+top_cts_4       acl_top    clock tree      -326.0     -1,167      +15.0      not run   not run     not read
+top_final_7     acl_top    detailed route  -25.5 (f)  -134 (f)    -4.2 (f)   0         0           not read
+top_eco_9       acl_top    ECO, routed     -4.5 (f)   not read    +9.9 (f)   0         0           not read
+top_signoff_7   acl_top    sign-off        +10.5      0           +9.9       0         0           4,099
+flat_timing_7   both       flat timing     +10.5      not read    +7.2       not run   not run     not read
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========

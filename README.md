@@ -11,7 +11,7 @@ seven lookups in eight cycles with a latency of ten cycles.
 
 ![Routed top level](runs/acl_top_routed.png)
 
-The routed top (run `top_eco_6`, 1,580 x 308 um): two rows of four
+The routed top (run `top_eco_9`, 1,580 x 308 um): two rows of four
 hardened banks along the spine, the top's cells and wiring in the spine,
 the key pins over the north row at the centre and the result pins on the
 south edge. The routed bank (run `bank_eco_3`, 380 x 135 um) is in
@@ -23,47 +23,42 @@ maps of the flow's own analysis stand beside them.
 
 ## Targets and results
 
-The figures in the table come from the databases that the flow and ECO
-stages built stage by stage in build folders that persist between
-sessions: the bank of run `bank_eco_3` (commit `cb07bcd`) and the top of
-run `top_eco_6` (commit `717f3b0`), and from the sign-off runs and the
-project's own checks on them. The bank gives SIGNOFF PASS. The top gives
-SIGNOFF OPEN (run `top_signoff_5`): it passes every check of the sign-off
-command but the drop, which stands open as a fault of the command's model
-(see Status). Flat timing across the hierarchy fails on setup into the
-banks by 7.6 ps on it. The top's flow and RTL have changed since (the
-broadcast registers at the middle of their halves, far clock sinks on near
-leaves, more hold uncertainty at the half merge registers, the entry
-word register's load enable from a flop beside it, and the leaf balance of
-the clock tree with its ECO clock step), so the top rows of this table
-describe a top that the current sources no longer build.
-`make signoff` from a clean checkout at commit `74e82d8` (run
-`signoff_run_1`, under Status) rebuilt the bank to the same figures and
-signed it off, and rebuilt the top to the end of its ECO stage; its
-sign-off did not run to the end. All runs are recorded in
+The figures in the table come from databases that the flow and ECO stages
+built stage by stage in work folders outside the checkout, and from the
+sign-off runs and the project's own checks on them: the bank of run
+`bank_eco_3` (commit `cb07bcd`), which `make signoff` at commit `74e82d8`
+(run `signoff_run_1`) rebuilt to the same figures, and the top of run
+`top_eco_9`, built by the sources of commit `a7dfa76` on the bank views of
+run `signoff_run_1`. The bank gives SIGNOFF PASS. The top gives SIGNOFF
+OPEN (run `top_signoff_7`): it passes every check of the sign-off command
+but the drop, which stands open as a fault of the command's model (see
+Status). `make flat-timing`, `make check-targets`, `make scan-shift`,
+`make ir-top` and `make ir-sum` pass on these databases. No `make signoff`
+from a clean checkout has run on commit `a7dfa76` or later, so the design
+is not signed off by the project's own rule. All runs are recorded in
 [runs/](runs/runs.rst).
 
 | Target (the specification's limit) | Measured | Run |
 |---|---|---|
 | Core clock 1.0 GHz at SS, bank | setup +24.8 ps at SS; hold +6.4 ps at FF, +22.3 ps at TT, +38.1 ps at SS, both modes | `bank_eco_3` ([excerpt](runs/bank_signoff_4.txt)) |
-| Core clock 1.0 GHz at SS, top | setup +9.6 ps at SS; hold +9.3 ps at FF, +14.8 ps at TT, +13.6 ps at SS, both modes | `top_eco_6` ([excerpt](runs/top_signoff_5.txt)) |
-| Core clock across the hierarchy (flat) | hold passes (+1.0 ps at SS, +7.6 ps at FF); setup -7.6 ps at SS into the key register of `u_bank0`, whose broadcast register stands at the spine centre and shares only the tree's root with it. On the rebuilt top with the broadcast registers at the middle of their halves (`top_eco_7`, `flat_timing_6`), setup into every bank passes with +89.8 ps or more, and hold from the banks misses by 2.8 ps at SS | `make flat-timing` (`flat_timing_5`) |
-| Slew at the bank inputs at most 80 ps (the bank's port budget) | worst 63.5 ps at SS at `u_bank5/lk_key[74]`; 608 pins were over on run `top_eco_4`, before the limit stood in the bank's views | `top_eco_6` |
-| Port-register skew at most 50 ps | bank 38.3 ps at SS, 35.4 ps at TT, 35.0 ps at FF; top 38.0 ps at SS, 27.2 ps at TT, 21.0 ps at FF | `bank_eco_3`, `top_eco_6` |
-| Register port 100 MHz, scan shift 100 MHz | constrained; the sdc check passes at both levels in both modes | `bank_eco_3`, `top_eco_6` |
-| Uncertainty 30/8 ps; key 450/400 ps; result 400 ps; register port 5 ns | in the constraints; sdc check passes | `bank_eco_3`, `top_eco_6` |
+| Core clock 1.0 GHz at SS, top | setup +10.5 ps at SS; hold +9.9 ps at FF, +14.1 ps at TT, +19.3 ps at SS, both modes | `top_eco_9` ([excerpt](runs/top_signoff_7.txt)) |
+| Core clock across the hierarchy (flat) | passes at SS and FF in both modes: setup +10.5 ps (the top's key input), +47.6 ps from the banks, +123.5 ps into them; hold +7.2 ps at FF (inside `u_bank2`), +12.1 ps at SS | `make flat-timing` on `top_eco_9` ([record](runs/flat_timing_7.rst)) |
+| Slew at the bank inputs at most 80 ps (the bank's port budget) | worst 60.8 ps at SS at `u_bank4/lk_key[127]`; 608 pins were over on run `top_eco_4`, before the limit stood in the bank's views | `top_eco_9` |
+| Port-register skew at most 50 ps | bank 38.3 ps at SS, 35.4 ps at TT, 35.0 ps at FF; top 29.8 ps at SS, 19.2 ps at TT, 13.4 ps at FF | `bank_eco_3`, `top_eco_9` |
+| Register port 100 MHz, scan shift 100 MHz | constrained; the sdc check passes at both levels in both modes | `bank_eco_3`, `top_eco_9` |
+| Uncertainty 30/8 ps; key 450/400 ps; result 400 ps; register port 5 ns | in the constraints; sdc check passes | `bank_eco_3`, `top_eco_9` |
 | Key-to-result latency at most 10 cycles | 10 cycles (`bench_latency_cycles`) | top bench, workload run |
 | Seven lookups in eight cycles | 875 per 1,000 cycles | top bench, workload run |
 | Bank utilization 53% | 54.3% (cells and macros over the core) | `make check-targets` on `bank_eco_3` |
-| Outlines at RTL freeze (the specification's goals) | bank 51,300 um2 (380 x 135 um), top 486,640 um2 (1,580 x 308 um) | `bank_eco_3`, `top_eco_6` |
-| Channels between banks at most 12 um | 10 um | `make check-targets` on `top_eco_6` |
-| Banks M1 to M6, top M1 to M7, M8 and M9 power only | both levels: no signal above their top layer, no router violation, DRC and LVS pass | `bank_eco_3`, `top_eco_6` |
-| SLVT at most 32% of cells | bank 6.95%, top 8.63% of standard cells | `make check-targets` on `bank_eco_3` and `top_eco_6` |
-| Static IR drop within 3% at 1.25 times peak (0.8% bank, 1.6% top, at peak) | bank 0.58% on VDD and 0.79% on VSS at 68.9 mW; top 1.06% on VDD and 1.02% on VSS at 566 mW (`make ir-top`); sum at 1.25 times peak 2.05% on VDD and 2.27% on VSS (`make ir-sum`). The sign-off command's own top figure (4.92% and 5.08%) draws each bank at one node | `bank_eco_3`, `top_eco_6` |
+| Outlines at RTL freeze (the specification's goals) | bank 51,300 um2 (380 x 135 um), top 486,640 um2 (1,580 x 308 um) | `bank_eco_3`, `top_eco_9` |
+| Channels between banks at most 12 um | 10 um | `make check-targets` on `top_eco_9` |
+| Banks M1 to M6, top M1 to M7, M8 and M9 power only | both levels: no signal above their top layer, no router violation, DRC and LVS pass | `bank_eco_3`, `top_eco_9` |
+| SLVT at most 32% of cells | bank 6.95%, top 6.56% of standard cells | `make check-targets` on `bank_eco_3` and `top_eco_9` |
+| Static IR drop within 3% at 1.25 times peak (0.8% bank, 1.6% top, at peak) | bank 0.58% on VDD and 0.79% on VSS at 68.9 mW; top 1.06% on VDD and 1.02% on VSS at 566 mW (`make ir-top`); sum at 1.25 times peak 2.05% on VDD and 2.26% on VSS (`make ir-sum`). The sign-off command's own top figure (4.92% and 5.08%) draws each bank at one node | `bank_eco_3`, `top_eco_9` |
 | Cells, bank (estimate 23,500) | 20,285 at synthesis | `bank_eco_3` |
-| Cells, top (estimate 14,000) | 18,659 at synthesis (the eight banks not counted) | `top_eco_6` |
+| Cells, top (estimate 14,000) | 17,683 at synthesis (the eight banks not counted) | `top_eco_9` |
 | SRAM macros | 136 (16 `fakeram_256x128` and 1 `fakeram7_128x64` in each bank) | `bank_eco_3` |
-| Testbench, coverage, mutants | bank: bench, coverage (100% of lines and branches), mutants (all killed), gate-level simulation and equivalence pass; top: bench 16/16, coverage, gate-level simulation and equivalence pass, mutants 30 of 30 and 19 of 20 caught (survivor 99, argued equivalent in the Caddo-ACL Specification, section 13.3) | `bank_eco_3`, `top_eco_6` (`top_signoff_5`) |
+| Testbench, coverage, mutants | bank: bench, coverage (100% of lines and branches), mutants (all killed), gate-level simulation and equivalence pass; top: bench 16/16, coverage, gate-level simulation and equivalence pass, mutants 30 of 30 and 19 of 20 caught (survivor 99, argued equivalent in the Caddo-ACL Specification, section 13.3) | `bank_eco_3`, `top_eco_9` (`top_signoff_7`) |
 
 The SRAMs have a typical view only, so every figure on a path through them,
 and the power and drop figures, are estimates.
@@ -72,122 +67,89 @@ and the power and drop figures, are estimates.
 
 Closed: the interface and specification, the Murphi models of the move
 ordering, the Python reference model and its cases, the RTL of both levels
-(frozen, Caddo-ACL Specification, section 12.8, with the fixes of review
-findings R15 and R16 as its last changes), both testbenches with their
-workload, mutant and coverage checks, the constraints of both modes, the
-flow of both levels to GDS with an ECO stage each, and the hand-off views
-(`make views` on the final databases passes its read-back checks; the top's
-again on run `top_eco_6`). The bank is signed off (SIGNOFF PASS, run
-`bank_eco_3`). The bank's timing views now give its data and scan inputs an
-80 ps slew limit (review finding R17), which the top's repair and sign-off
-hold the wires to. The top passes every check of the sign-off command apart
-from the drop (run `top_eco_6`), and the project's own checks pass apart
-from flat timing: `make scan-shift`, `make check-targets`, `make ir-top`
-and `make ir-sum` pass on the final databases.
+(frozen, Caddo-ACL Specification, section 12.8, whose table lists every
+later change with its reason; the last is the registered update slot mark
+of commit `8a1ad66`), both testbenches with their workload, mutant and
+coverage checks, the constraints of both modes, the flow of both levels to
+GDS with an ECO stage each, and the hand-off views (`make views` on the
+final databases passes its read-back checks; the top's last on run
+`top_eco_6`). The bank is signed off (SIGNOFF PASS, run `bank_eco_3`, and
+again in `signoff_run_1`). The top of run `top_eco_9` passes every check of
+the sign-off command apart from the drop (run `top_signoff_7`), and flat
+timing, `make scan-shift`, `make check-targets`, `make ir-top` and
+`make ir-sum` pass on it.
+
+How that top closed (records [`top_cts_4`](runs/top_cts_4.rst),
+[`top_final_7`](runs/top_final_7.rst), [`top_eco_9`](runs/top_eco_9.rst)
+and [`flat_timing_7`](runs/flat_timing_7.rst)):
+
+- The reset fan-out miss of runs `signoff_run_1` and `top_final_6`
+  (-13.4 ps and -121.7 ps) came from `update_slot = core_rst_n &
+  !lookup_slot`, which put the reset synchronizer output at the head of
+  eleven cells of control logic. `update_slot` is now a register loaded one
+  cycle ahead (commit `8a1ad66`); it differs only in the first cycle of a
+  core reset that falls on an update slot, which the specification's and the
+  interface's reset sections now state. Bench, coverage, mutants and the
+  four-state check pass on it.
+- On that netlist placement put bank 7's last entry read delay flop at the
+  spine centre (-326 ps after the clock tree, run `top_cts_4`). The read
+  delay flops now stand beside each bank's pins (commit `09e2815`).
+- Routed with no violation in 53 minutes (1 hour 46 minutes in
+  `top_final_6`), the top started its ECO stage at -25.5 ps (total -134 ps)
+  instead of -121.7 ps (total -43,059 ps). Two passes (the clock step in the
+  first only, commit `a7dfa76`) ended at -4.5 ps on the flow's key input
+  budget, whose reference register sits on the clock gates' tree; the
+  sign-off run, with its own reference register, reads +10.5 ps.
 
 Open, and not signed off (each miss stands in `signoff/pending` with its
 figure):
 
+- `make signoff` from a clean checkout has not run on the current sources.
+  Its last run (`signoff_run_1`, commit `74e82d8`,
+  [record](runs/signoff_run_1.rst)) took about six and a half hours and was
+  stopped before the top's sign-off. The top's flow and ECO stage of runs
+  `top_final_7` and `top_eco_9` took about 3 hours from placement on 12 to
+  14 threads, against about 4 hours in `signoff_run_1`, but the whole
+  target has not been timed again. Release 1.0 has not been made.
 - Drop at the top: the sign-off analysis of signoff 1.6d still draws each
   bank's power from one node at the bank's centre, and reads 4.92% and
-  5.08% there (pending row starting with 'tool:'; tried again
-  on runs `top_eco_4`, `top_eco_6` and `top_eco_7`). `make ir-top`, which spreads each
-  bank's current over its straps as the bank's own analysis draws it,
-  stands in and passes. The top is therefore not signed off.
-- Flat timing across the hierarchy (`flat_timing_5`): setup into the key
-  register of `u_bank0` misses by 7.6 ps at SS (-89.3 ps before the slew
-  limit at the bank pins, run `flat_timing_4`). Both copies of the
-  broadcast registers stand at the spine centre, so the west key runs to
-  the far west banks and the west copy hangs on the east hub of the tree,
-  sharing only its root with the west banks (19.3 ps of CRPR against
-  97.4 ps of clock OCV).
-- The top built by the current sources. The flow now places the
-  broadcast registers at the middle of their halves (commit `7b2faa7`),
-  moves every register more than 45 um from its clock driver onto a near
-  leaf of its clock domain (commit `8831110`), and gives the half merge
-  registers 20 ps more hold uncertainty (commit `704a953`); the entry word
-  register's load enable comes from a flop beside it (commit `f0db398`,
-  for the -28.1 ps setup miss of run `top_signoff_6`). The last whole
-  sign-off of such a top (`top_signoff_6`, on `top_eco_7`, before the
-  last two changes) passed 27 checks and failed only that setup item.
-- `make signoff` from a clean checkout (run `signoff_run_1`, commit
-  `74e82d8`, [record](runs/signoff_run_1.rst)) did not finish within the
-  session. The bank came out with the same figures as `bank_eco_3` and
-  SIGNOFF PASS. The top's first ECO pass took setup from -84.7 ps to
-  -17.6 ps at SS by its own extraction, so a second pass ran, which left
-  -13.4 ps. The run was stopped when the top's sign-off began, and the
-  sign-off command's timing group alone was run on the result: setup
-  misses by 13.4 ps at SS on 26 endpoints, from the reset synchronizer's
-  output register (`u_reset.u_sync_reset.q`, on a late leaf of the tree)
-  into its fan-out, and the port-register skew by 7.8 ps at SS
-  (`u_key_pipe.input_key[18]`, 4 of 175 port registers over 50 ps; 3.4 ps
-  over at TT, 0.4 ps at FF). Hold (+8.6 ps), slew, capacitance and the
-  other timing items pass, and the entry word path of `top_signoff_6` no
-  longer misses. `make scan-shift` and `make check-targets` pass on it.
-  Flat timing, run by hand on it, passes hold from the banks with
-  +16.7 ps at SS (the half merge registers' extra hold uncertainty closed
-  the -2.8 ps of `top_eco_7`) and setup into the banks with +94.4 ps, and
-  fails on the reset fan-out (-13.4 ps) and on setup from `hit_match` of
-  `u_bank0` into the west half merge register (-1.6 ps, 90.6 ps of clock
-  OCV). Its DRC, LVS, the rest of the sign-off and the drop checks have
-  not run.
-  It takes longer than one session can hold: 55 minutes for the bank's
-  flow, 2 hours 18 minutes for the top's flow beside the bank's ECO stage
-  and sign-off, and about 50 minutes for each ECO pass of the top, whose
-  routing rounds run over the whole die (about 10 minutes a round), before
-  the top's sign-off (about 65 minutes). Release 1.0 has not been made.
-- Clock tree balance of the top (commits `2c6eb0c` and `3067eb8`, runs
-  [`top_cts_3`](runs/top_cts_3.rst), [`top_final_6`](runs/top_final_6.rst)
-  and [`top_eco_8`](runs/top_eco_8.rst)). The tree step moves leaf buffers
-  far from their branch onto a near one, hangs each half's broadcast and
-  merge registers on their own half's tree, pads the clock gates' tree on
-  its own mean and delays early leaves, so the top's register arrivals
-  after global routing spread from 911 to 955 ps at SS (5% to 95%), against
-  871 to 953 ps in `signoff_run_1`. The ECO stage sets the clocks of the
-  port registers and of the core reset register on the extracted arrivals.
-  That top is not closed: after the first ECO pass, setup misses by
-  29.2 ps on the reset fan-out and hold by 12.5 ps at FF at the result
-  registers, by the ECO's own extraction, which is worse than the first
-  pass of `signoff_run_1`. Its second pass stopped on a name clash of the
-  clock step's delay buffers (fixed since); run again, its repair ended at
-  -43.4 ps on its own estimate and it was stopped as not converging.
-  Neither sign-off nor flat timing has run on it. The
-  reset miss has two causes that the tree cannot reach and that have not
-  been changed: the free table's gated registers hang on the clock gates'
-  tree, which shares only the root with the register tree (about 100 ps of
-  clock OCV on that path), and the reset synchronizer output enters the
-  update slot decode of the key pipe (`update_slot = core_rst_n &
-  !lookup_slot`) ahead of about 900 ps of control logic.
-- The specification's clock OCV figures of each pipeline edge (section
-  12.4) come from run `flat_timing_6`; the bank port budgets (section
-  12.4.1) still carry the figures of run `flat_timing_3`.
-  `scripts/port_budget_tables.py` prints those tables from a flat timing
-  run. On the flat timing of run `signoff_run_1` the key inputs arrive
-  533.7 ps after the bank's reference clock at SS (675.9 ps in the
-  specification's table); the specification has not been restated from
-  it, since that top is not closed.
+  5.08% there (pending row starting with 'tool:'; tried again on runs
+  `top_eco_4`, `top_eco_6`, `top_eco_7`, `signoff_run_1` and `top_eco_9`).
+  `make ir-top`, which spreads each bank's current over its straps as the
+  bank's own analysis draws it, stands in and passes. The top is therefore
+  not signed off.
+- The flow times the key inputs from the register nearest the mean clock
+  arrival, as sign-off does, but the two pick different registers. On
+  `top_eco_9` the flow's register hangs behind the command unit's clock
+  gate, whose tree shares only the clock input with the register tree, so
+  the flow sees about 113 ps of clock OCV without reconvergence credit and
+  loads the key inputs with hold buffers. The clock gates' tree itself
+  still branches off at the root (about 100 ps of OCV to the registers that
+  it clocks); it has not been changed.
+- The hand-off views, the grid note's figures and the integration notes
+  still give the figures of run `top_eco_6`; `make views` has not run on
+  `top_eco_9`. The specification's bank port budgets (section 12.4.1)
+  still carry the figures of run `flat_timing_3`, and its clock OCV figures
+  (section 12.4) those of run `flat_timing_6`;
+  `scripts/port_budget_tables.py` prints both tables from a flat timing run.
 - The bank's drop on VSS rose from 0.52% to 0.79% against its 0.8% after
   the ECO stage, at a hold buffer of the logic strip that was there before
   it. The cause of the rise was not found.
+- No bench run checks what the control logic does in the first cycle of a
+  core reset that falls on an update slot (the registered update slot mark
+  lets it take that slot). The bench passes on it, but no run singles that
+  case out.
 - The full-table run of the top bench (about 4.5 million cycles) is outside
   the sign-off run list because of its length and passes through
   `make sim-full`.
 - CI time. A clean-clone CI run at commit `704a953` passed all 12 steps
   in 20 minutes 18 seconds on an otherwise idle machine, 18 seconds over
-  the aim of 20, set by the top's mutant check (1,218 s on 13 threads), in
-  which the two `spread` runs take 130 to 148 s each on the mutant build.
-  The spread runs now stage the next rule while the current one lands and
-  simulate 5% fewer cycles (commit `70ae4e1`); the top bench's runs then
-  took 47 s together under load, still over the 40 s that the sign-off
-  command asks for. A clean-clone CI run at commit `70ae4e1` passed all 12
-  steps, but niced beside `make signoff` (32 minutes), so its time says
-  nothing of the aim. A clean-clone CI run at commit `2c6eb0c` passed all
-  12 steps in 25 minutes 2 seconds (the top's mutant check 1,499 s), beside
-  the top's detailed routing, which used one to fourteen threads during
-  it, and one at commit `0f70e0e` passed all 12 in 27 minutes 15 seconds,
-  niced beside an ECO pass of the top, so an idle-machine figure after
-  commit `70ae4e1` has still not been taken. Cutting the fills of the spread runs was tried and dropped, since
-  two mutants of the row hold registers then survived.
+  the aim of 20, set by the top's mutant check (1,218 s on 13 threads). One
+  at commit `a7dfa76` passed all 12 in 20 minutes 25 seconds (the mutant
+  check 1,224 s), niced beside the top's detailed routing tail and ECO
+  stage, so it is not an idle figure either. Cutting the fills of the
+  spread runs was tried and dropped, since two mutants of the row hold
+  registers then survived.
 
 ## Using the repository
 
