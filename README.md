@@ -72,12 +72,15 @@ later change with its reason; the last is the registered update slot mark
 of commit `8a1ad66`), both testbenches with their workload, mutant and
 coverage checks, the constraints of both modes, the flow of both levels to
 GDS with an ECO stage each, and the hand-off views (`make views` on the
-final databases passes its read-back checks; the top's last on run
-`top_eco_6`). The bank is signed off (SIGNOFF PASS, run `bank_eco_3`, and
+final databases passes its read-back checks, the top's last on run
+`top_eco_9`). The bank is signed off (SIGNOFF PASS, run `bank_eco_3`, and
 again in `signoff_run_1`). The top of run `top_eco_9` passes every check of
 the sign-off command apart from the drop (run `top_signoff_7`), and flat
 timing, `make scan-shift`, `make check-targets`, `make ir-top` and
-`make ir-sum` pass on it.
+`make ir-sum` pass on it. A clean-clone CI run at commit `82ae95c` passed
+all 12 steps in 19 minutes 2 seconds on an otherwise idle machine, within
+the aim of 20 (20 minutes 18 seconds at commit `704a953`), the top's mutant
+check taking 1,140 s of it on 13 threads; the margin is under a minute.
 
 How that top closed (records [`top_cts_4`](runs/top_cts_4.rst),
 [`top_final_7`](runs/top_final_7.rst), [`top_eco_9`](runs/top_eco_9.rst)
@@ -126,9 +129,8 @@ figure):
   loads the key inputs with hold buffers. The clock gates' tree itself
   still branches off at the root (about 100 ps of OCV to the registers that
   it clocks); it has not been changed.
-- The hand-off views, the grid note's figures and the integration notes
-  still give the figures of run `top_eco_6`; `make views` has not run on
-  `top_eco_9`. The specification's bank port budgets (section 12.4.1)
+- The grid note and the integration notes still name run `top_eco_6`
+  for their figures. The specification's bank port budgets (section 12.4.1)
   still carry the figures of run `flat_timing_3`, and its clock OCV figures
   (section 12.4) those of run `flat_timing_6`;
   `scripts/port_budget_tables.py` prints both tables from a flat timing run.
@@ -142,14 +144,6 @@ figure):
 - The full-table run of the top bench (about 4.5 million cycles) is outside
   the sign-off run list because of its length and passes through
   `make sim-full`.
-- CI time. A clean-clone CI run at commit `704a953` passed all 12 steps
-  in 20 minutes 18 seconds on an otherwise idle machine, 18 seconds over
-  the aim of 20, set by the top's mutant check (1,218 s on 13 threads). One
-  at commit `a7dfa76` passed all 12 in 20 minutes 25 seconds (the mutant
-  check 1,224 s), niced beside the top's detailed routing tail and ECO
-  stage, so it is not an idle figure either. Cutting the fills of the
-  spread runs was tried and dropped, since two mutants of the row hold
-  registers then survived.
 
 ## Using the repository
 
