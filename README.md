@@ -129,8 +129,10 @@ figure):
   loads the key inputs with hold buffers. The clock gates' tree itself
   still branches off at the root (about 100 ps of OCV to the registers that
   it clocks); it has not been changed.
-- The grid note and the integration notes still name run `top_eco_6`
-  for their figures. The specification's bank port budgets (section 12.4.1)
+- The grid note and the integration notes give the figures of earlier
+  runs (the top's drop of `top_eco_4`, its clock arrivals and budgets of
+  earlier flat timing runs), not restated from `top_eco_9`; only the
+  read-back of the views names it. The specification's bank port budgets (section 12.4.1)
   still carry the figures of run `flat_timing_3`, and its clock OCV figures
   (section 12.4) those of run `flat_timing_6`;
   `scripts/port_budget_tables.py` prints both tables from a flat timing run.
