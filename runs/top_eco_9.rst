@@ -66,7 +66,7 @@ Key input budget
 
 The port budget times a key input from the clock pin of the register
 nearest the mean arrival (``at_mean_arrival`` of the sign-off command's
-constraint helpers). On this layout that register is
+constraint procedures). On this layout that register is
 ``u_cmd.rule_mask[24]``, behind the command unit's clock gate, on the
 gates' tree, which shares only the clock input with the register tree of
 the key input register. The path then carries the whole clock OCV of both
