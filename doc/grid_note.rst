@@ -87,10 +87,10 @@ The following table gives the figures of the final databases, at peak
 power and at 1.25 times peak, against the limits of each level.
 
 ======  =========================  =========================  ==================
-Rail    Bank, at 68.9 mW           Top, at 565 mW             Sum at 1.25 x peak
+Rail    Bank, at 68.9 mW           Top, at 566 mW             Sum at 1.25 x peak
 ======  =========================  =========================  ==================
-VDD     0.58% (4.03 mV)            1.06% (7.44 mV)            2.05% against 3%
-VSS     0.79% (5.52 mV)            1.02% (7.16 mV)            2.26% against 3%
+VDD     0.58% (4.03 mV)            1.06% (7.45 mV)            2.05% against 3%
+VSS     0.79% (5.52 mV)            1.02% (7.14 mV)            2.26% against 3%
 ======  =========================  =========================  ==================
 
 The bank figures are from its sign-off run on run bank_eco_3, within its
@@ -100,9 +100,10 @@ flow had placed before the ECO stage. The ECO stage's threshold swaps raised the
 66.2 mW, and its VSS drop from 0.52%, and the VSS figure now leaves 0.01%
 of the bank's share.
 
-The top figures are from ``make ir-top`` on run top_eco_4, with each bank's
+The top figures are from ``make ir-top`` on run top_eco_9, with each bank's
 current spread over its straps as the bank's own analysis draws it, at the
-power of the top's sign-off run. Its worst points lie on the M6 straps of
+power of the top's sign-off run top_signoff_7 (566.5 mW, with 98.4 mA drawn
+by each bank). Its worst points lie on the M6 straps of
 ``u_bank3`` (``VDD``, at 1373.4, 202.3 um) and ``u_bank4`` (``VSS``, at
 203.4, 105.1 um), over their memory rows. The grid of the flow has M8 pairs
 of 1.9 um every 7.2 um and three 2.0 um M9 straps under each bump column,
@@ -111,4 +112,4 @@ before it (1.6 um M8 every 10.8 um and one 1.6 um M9 strap a column) the top
 read 2.18% and 2.27% at the old count of 98.7 mW a bank (run top_final_1).
 ``make ir-sum`` scales both levels' figures to 1.25 times their power and
 adds them. The sign-off analysis of the top, with a bank at one node, reads
-4.92% on VDD and 5.08% on VSS on the same database.
+4.92% on VDD and 5.08% on VSS on the same database (run top_signoff_7).

@@ -18,7 +18,11 @@ copies of the hardened partition ``acl_bank``, which the chip does not see
 separately. The switch places four such blocks, one per pipeline.
 
 The figures in these notes were read from the routed databases of runs
-top_eco_4 (top) and bank_eco_3 (bank) by ``make views`` (section 9). The
+top_eco_9 (top) and bank_eco_3 (bank, rebuilt to the same figures in run
+signoff_run_1): the clock figures from ``make views`` (section 9) and
+``make check-targets``, the pin figures from the Liberty views of
+``make views``, the scan chains from ``make scan-shift``, the supply pins
+from the LEF. The
 bank is signed off, and the top's open items are listed in the README.
 
 2. Outline and pins
@@ -105,34 +109,34 @@ spread from the earliest to the latest register of the row.
 =========  ===========================  =====  =====  =====  ======  =====
 Corner     Sinks of the clock           Count  Min    Mean   Max     Skew
 =========  ===========================  =====  =====  =====  ======  =====
-SS         ``clk``, top registers       4,000  883.0  927.8  1018.4  135.5
-SS         ``clk``, port registers      137    919.8  935.7  941.9   22.1
-SS         ``clk``, bank pins           8      572.7  593.7  608.7   36.1
-SS         ``reg_clk``, all registers   404    219.1  231.7  264.0   44.8
-SS         ``reg_clk``, port registers  335    219.1  232.2  236.3   17.2
-TT         ``clk``, top registers       4,000  663.5  697.6  778.3   114.8
-TT         ``clk``, port registers      137    686.8  707.9  715.0   28.2
-TT         ``clk``, bank pins           8      437.0  454.7  471.5   34.5
-TT         ``reg_clk``, all registers   404    162.8  173.0  198.7   35.9
-TT         ``reg_clk``, port registers  335    162.8  173.3  176.6   13.8
-FF         ``clk``, top registers       4,000  535.7  564.5  640.2   104.4
-FF         ``clk``, port registers      137    553.2  577.5  585.3   32.1
-FF         ``clk``, bank pins           8      359.3  375.1  393.6   34.3
-FF         ``reg_clk``, all registers   404    131.2  140.1  162.4   31.3
-FF         ``reg_clk``, port registers  335    131.2  140.3  144.4   13.3
+SS         ``clk``, top registers       4,002  907.8  938.9  1055.6  147.7
+SS         ``clk``, port registers      137    910.7  921.5  924.5   13.8
+SS         ``clk``, bank pins           8      573.6  588.4  617.7   44.1
+SS         ``reg_clk``, all registers   404    332.5  342.8  349.1   16.5
+SS         ``reg_clk``, port registers  335    332.5  342.8  349.1   16.5
+TT         ``clk``, top registers       4,002  680.5  701.2  810.9   130.3
+TT         ``clk``, port registers      137    683.9  694.6  697.6   13.7
+TT         ``clk``, bank pins           8      436.4  449.4  475.3   38.8
+TT         ``reg_clk``, all registers   404    258.3  265.6  270.3   11.9
+TT         ``reg_clk``, port registers  335    258.3  265.7  270.3   11.9
+FF         ``clk``, top registers       4,002  548.4  563.3  669.9   121.4
+FF         ``clk``, port registers      137    553.3  564.0  567.3   13.9
+FF         ``clk``, bank pins           8      357.5  369.6  393.7   36.2
+FF         ``reg_clk``, all registers   404    217.2  222.9  226.6   9.4
+FF         ``reg_clk``, port registers  335    217.2  223.0  226.6   9.4
 =========  ===========================  =====  =====  =====  ======  =====
 
 Each bank's registers see ``clk`` at the bank's pin plus the insertion
 delay inside the bank, which the bank's views record as 255.6 to 384.8 ps at
 SS, 201.3 to 315.0 ps at TT and 171.0 to 275.9 ps at FF. Across the whole
-block ``clk`` therefore reaches its registers between 828 and 1,018 ps at
-SS, 638 and 787 ps at TT, and 530 and 670 ps at FF (``make check-targets``). The clock tree was
+block ``clk`` therefore reaches its registers between 829 and 1,056 ps at
+SS, 638 and 811 ps at TT, and 529 and 670 ps at FF (``make check-targets``). The clock tree was
 built to bring the bank registers level with the top's, not to a target
 insertion delay.
 
 The port budgets of section 4 count from the mean arrival at the registers,
 so the chip must clock the parser's and the action stage's registers about
-930 ps (SS) after the block's ``clk`` pin, or take the difference out of the
+940 ps (SS) after the block's ``clk`` pin, or take the difference out of the
 budgets. The Liberty views carry the clock path of each pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, without the pin's
 driver.
@@ -175,14 +179,17 @@ that the input may arrive after that edge.
 ==========================  ========  ===============  ===============
 Pins                        Clock     SS               FF
 ==========================  ========  ===============  ===============
-``key_*`` inputs, setup     clk       -559 at most     -382 at most
-``key_*`` inputs, hold      clk       763 at most      448 at most
-``key_ready``               clk       1,383 to 1,523   882 to 968
-``res_*``                   clk       1,044 to 1,397   638 to 803
-``rp_*`` inputs, setup      reg_clk   451 at most      295 at most
-``rp_*`` inputs, hold       reg_clk   102 at most      57 at most
-``rp_ack``, ``rp_rdata``    reg_clk   445 to 703       262 to 415
+``key_*`` inputs, setup     clk       -543 at most     -347 at most
+``key_*`` inputs, hold      clk       677 at most      427 at most
+``key_ready``               clk       1,319 to 1,338   786 to 793
+``res_*``                   clk       1,042 to 1,151   628 to 687
+``rp_*`` inputs, setup      reg_clk   694 at most      492 at most
+``rp_*`` inputs, hold       reg_clk   82 at most       51 at most
+``rp_ack``, ``rp_rdata``    reg_clk   721 to 867       462 to 598
 ==========================  ========  ===============  ===============
+
+Each figure spans the group's pins and both edges, with the clock-to-output
+figures read from the views' tables at 5 fF.
 
 The large hold and clock-to-output figures on ``clk`` follow from its
 insertion delay of section 3.2, which the chip's clock tree must match.
@@ -238,10 +245,12 @@ its input inverted at its output.
 =========  ===============================  =========  =====  ========
 Chain      Ports                            Clock      Flops  Output
 =========  ===============================  =========  =====  ========
-0 to 2     ``scan_in[j]``, ``scan_out[j]``  clk        5,537  inverted
-3          ``scan_in[3]``, ``scan_out[3]``  clk        5,538  true
-4 to 7     ``scan_in[j]``, ``scan_out[j]``  clk        5,537  inverted
-8          ``scan_in[8]``, ``scan_out[8]``  reg_clk    402    true
+0          ``scan_in[0]``, ``scan_out[0]``  clk        5,542  true
+1          ``scan_in[1]``, ``scan_out[1]``  clk        5,543  inverted
+2          ``scan_in[2]``, ``scan_out[2]``  clk        5,542  true
+3          ``scan_in[3]``, ``scan_out[3]``  clk        5,543  inverted
+4 to 7     ``scan_in[j]``, ``scan_out[j]``  clk        5,542  true
+8          ``scan_in[8]``, ``scan_out[8]``  reg_clk    404    true
 =========  ===============================  =========  =====  ========
 
 The chains were traced and shifted in a gate-level simulation of the
@@ -251,7 +260,7 @@ In shift mode ``scan_en`` is held at 1 and both clocks run at 100 MHz, with
 the scan enable of every flop and the test enable of every clock gate
 (``ICGx4_ASAP7_75t_L``, 90 in the top and 36 in each bank), so every gated
 flop is clocked while it shifts. Its distribution is a buffer tree, and the
-Liberty views ask it to be stable about 4.9 ns (SS) before the ``clk`` edge,
+Liberty views ask it to be stable about 5.1 ns (SS) before the ``clk`` edge,
 so it must change at least one shift cycle ahead of the first shift or
 capture edge.
 
@@ -262,9 +271,10 @@ capture edge.
 -------------------------
 
 ``VDD`` and ``VSS`` (0.70 V nominal) enter only through bumps on the block's
-M9 straps. Each rail has 16 M9 straps of 1.6 um across the full height, one
-every 100 um, with the ``VDD`` straps centred at x = 15, 115 ... 1,515 um and
-the ``VSS`` straps at x = 65, 165 ... 1,565 um. The LEF gives these straps
+M9 straps. Each rail has 16 groups of three M9 straps of 2.0 um, 5.0 um
+apart, across the full height, one group every 100 um, with the ``VDD``
+groups centred at x = 15, 115 ... 1,515 um and the ``VSS`` groups at
+x = 65, 165 ... 1,565 um. The LEF gives these straps
 as the supply pins, with the ends of the lower straps and rails where they
 meet the outline. The bump map assumed by the drop analysis has 20 um pads
 on a 50 um pitch, in 32 columns of 6 that alternate between the rails, 96
@@ -273,8 +283,11 @@ y = 29, 79, 129, 179, 229 and 279 um. The bump map is generated into the
 top's sign-off configuration by ``make acl_top-bumps``.
 
 Strap layers, pitches and the drop of each rail against this bump map are
-given in the Caddo-ACL Grid Note, sections 1 to 3. The drop at 1.25 times
-peak power does not meet the specification's 3% yet.
+given in the Caddo-ACL Grid Note, sections 1 to 3. At 1.25 times peak power
+the bank's and the top's drops add up to 2.05% on ``VDD`` and 2.26% on
+``VSS``, against the specification's 3% (``make ir-sum`` on runs top_eco_9
+and bank_eco_3). The sign-off command's own analysis of the top, which draws
+each bank from one node, reads more and is not signed off (README, Status).
 
 8.2 Routing layers
 ------------------
@@ -320,11 +333,14 @@ with, in which ``scan_en`` is not held, so the scan ports keep their arcs.
 The constraints of each mode sit apart in the SDC files. Their port delays
 name a register clock pin near the mean clock arrival at that corner, as the
 sign-off run chooses it. In ``func`` the written files hold the same
-constraints as those of the sign-off runs at every corner (checked on runs
-bank_signoff_2 and top_signoff_2, not again on the final runs). In ``shift`` they differ from them in the reference register
-alone, because the clock gates whose test enable is held stop the clock in
-OpenSTA, and the mean is taken over the ungated registers. The reference
-then moves by about 28 ps at SS, against budgets of 5 ns.
+constraints as those of the sign-off runs at every corner. In ``shift`` they
+differ from them in the reference register alone, because the clock gates
+whose test enable is held stop the clock in OpenSTA, and the mean is taken
+over the ungated registers. The reference then moved by about 28 ps at SS,
+against budgets of 5 ns (run top_signoff_2). Both statements were checked
+by comparing the written files line by line with the constraints that the
+sign-off runs wrote (``effective.sdc``, with the units made alike), at each
+mode and corner, on runs top_signoff_7 and signoff_run_1 (bank).
 
 Each hand-off fails if one of its checks fails. The LEF must match the
 database's outline, pin names, directions, uses and pin layers, with both
@@ -336,11 +352,10 @@ bank's GDS. The modes must be those of the sign-off configuration. The
 netlist is read back into sta with its SPEF and the ``func`` constraints at
 SS, timed once, and may leave no net with a load unannotated.
 ``make views`` also requires the bank's views to equal those that the top
-was built with. On runs top_eco_4 and bank_eco_3 every check passed, and
+was built with. On runs top_eco_9 and bank_eco_3 every check passed, and
 the read-back gave the worst setup and hold at SS of the sign-off runs (top
-+5.0 and +12.8 ps, bank +24.8 and +38.1 ps). On runs top_eco_9 and
-bank_eco_3 every check passed again, with top +10.5 and +19.3 ps, the
-figures of the top's sign-off run top_signoff_7.
++10.5 and +19.3 ps, the figures of run top_signoff_7; bank +24.8 and
++38.1 ps).
 
 10. Estimates
 =============

@@ -207,34 +207,38 @@ cells. It is checked at the first synthesis and again on the routed bank
 (section 12.7).
 
 The measured sizes of both levels are given in the following table, against
-the estimates of section 12.7. The bank's figures are from run bank_final_2
-and the top's from run top_final_1. Synthesis counts the standard cells of
-the netlist without the macros (the synthesis report of each run), and the
-routed count and area leave out the macros, taps, fillers and decaps.
+the estimates of section 12.7. The bank's figures are from run bank_eco_3
+(rebuilt to the same netlist in run signoff_run_1) and the top's from run
+top_eco_9. Synthesis counts the standard cells of the netlist without the
+macros (the synthesis report of each run). The routed count and area, read
+from the final database of each run, leave out the macros, taps, fillers and
+decaps.
 
 ========  ========  ==========  ===========  ===============  ==============================
 Level     Estimate  Synthesis   Routed       Routed area      Planned size
 ========  ========  ==========  ===========  ===============  ==============================
-acl_bank  23,500    20,285      30,950       4,335 um2        20,300 at synthesis, 31,000
+acl_bank  23,500    20,285      37,753       4,857 um2        20,300 at synthesis, 37,800
                                                               routed
-acl_top   14,000    18,622      29,669       4,189 um2        18,600 at synthesis, 29,700
+acl_top   14,000    17,683      28,656       4,099 um2        17,700 at synthesis, 28,700
                                                               routed
 ========  ========  ==========  ===========  ===============  ==============================
 
 The bank's estimate counted the hold buffers at the macro inputs, which
 synthesis does not add, and synthesis came in 14% under it. The routed bank
-holds 7,640 hold buffers, within the 6,800 to 11,400 of section 12.5, and
-2,725 buffers of placement repair, which the estimate left out. It ends 32%
-over the estimate. Its outline already follows the routed area (section
-12.1).
+holds 14,090 hold buffers, above the 6,800 to 11,400 of section 12.5, which
+counted the macro inputs alone (how many of them sit elsewhere was not
+counted), and 2,725 buffers of placement repair, which the estimate left
+out. It ends 61% over the estimate. Its outline already follows the routed
+area (section 12.1).
 
-Synthesis of the top came in 33% over its estimate. The first synthesis of
-the top gave 18,441 cells (run top_place_1), and the RTL after the changes of
-section 12.8 gave 181 more, so the estimate was low from the start. The flow
-then added 5,651 hold buffers, 3,730 buffers of placement repair and 1,086
-buffers on long wires. The planned sizes above replace both estimates. At
-4,189 um2 the top's cells take about 8% of the spine's 53,750 um2, against
-the 5% of section 12.2.
+Synthesis of the top came in 26% over its estimate. The first synthesis of
+the top gave 18,441 cells (run top_place_1), the RTL after the changes of
+section 12.8 gave 18,622 (run top_final_1) and the sources of run top_eco_9
+give 17,683, so the estimate was low from the start. The flow then added
+3,630 hold buffers, 5,250 buffers of placement repair and 1,210 buffers on
+long wires (counted by instance name on the final database). The planned
+sizes above replace both estimates. At 4,099 um2 the top's cells take about
+8% of the spine's 53,750 um2, against the 5% of section 12.2.
 
 4. Top level
 ============
@@ -1127,24 +1131,24 @@ clock edge, and leakage). That is above the 2.0 mW of a ``fakeram_256x128``
 and the 0.8 mW of a ``fakeram7_128x64`` that the grid must carry, so every
 drop is judged at or above peak. The following table gives the peak power
 at that count, at the typical corner, from the power check of the bank's
-workload run on run bank_final_4 and of the top's on run top_signoff_2 with
-the macro figures taken out.
+workload run in run signoff_run_1 (on the bank of run bank_eco_3) and of the
+top's in run top_signoff_7 (on run top_eco_9).
 
 ===============================  =============  =======  =============
 Item                             Count          Each     Total
 ===============================  =============  =======  =============
 ``fakeram_256x128``              128            2.82 mW  361.4 mW
 ``fakeram7_128x64``              8              2.83 mW  22.6 mW
-Logic of the banks               8 banks        18.2 mW  145.7 mW
-Logic of the top                 1                       about 14.5 mW
-Block at peak                                            about 544 mW
-Block at 1.25 times peak                                 about 680 mW
+Logic of the banks               8 banks        21.0 mW  167.6 mW
+Logic of the top                 1                       15.2 mW
+Block at peak                                            about 566 mW
+Block at 1.25 times peak                                 about 708 mW
 ===============================  =============  =======  =============
 
-A bank draws 66.2 mW, 48.0 mW of it in its macros. At 0.70 V the block draws
-about 780 mA at peak, or about 8.1 mA for each of the 96 bumps of a rail, and
-about 1.1 W/mm2 over the strip. At the specification's macro figures alone the
-block would draw about 424 mW. Each bank counts at the top with the power of
+A bank draws 68.9 mW, 48.0 mW of it in its macros. At 0.70 V the block draws
+about 810 mA at peak, or about 8.4 mA for each of the 96 bumps of a rail, and
+about 1.2 W/mm2 over the strip. At the specification's macro figures alone the
+block would draw about 445 mW. Each bank counts at the top with the power of
 its testbench's workload run, which is the bank's peak pattern (Caddo-ACL
 Design Review, R8).
 
@@ -1249,33 +1253,34 @@ flop, 240 ps from clock to output and 55 ps of setup for a macro, with the
 =====  =============================================  ==========  =========  ============  =============
 Edge   Path                                           Fixed part  Clock OCV  Rest          Longest wire
 =====  =============================================  ==========  =========  ============  =============
-0      key pins to key input register                 505 ps      103 ps     392 ps        175 um
-1      key input register to broadcast register       125 ps      99 ps      776 ps        390 um
-2      broadcast register to bank input register      125 ps      69 ps      806 ps        385 um
+0      key pins to key input register                 505 ps      107 ps     388 ps        175 um
+1      key input register to broadcast register       125 ps      96 ps      779 ps        390 um
+2      broadcast register to bank input register      125 ps      67 ps      808 ps        385 um
 3      bank input register to chunk SRAM address      155 ps      39 ps      806 ps        130 um
 4      chunk SRAM to row capture register             295 ps      29 ps      676 ps        40 um
 5      row capture register, AND, match register      125 ps      31 ps      844 ps        210 um
 6      match register, encoder, entry SRAM address    155 ps      21 ps      824 ps        short
 7      entry SRAM to bank output register             295 ps      40 ps      665 ps        30 um
-8      bank output register, four-way first hit,      125 ps      66 ps      809 ps        200 um
+8      bank output register, four-way first hit,      125 ps      64 ps      811 ps        200 um
        half merge register
-9      half merge register, two-way pick, output      125 ps      95 ps      780 ps        390 um
+9      half merge register, two-way pick, output      125 ps      94 ps      781 ps        390 um
        register
-out    output register to ``res_*`` pins              500 ps      102 ps     398 ps        135 um
+out    output register to ``res_*`` pins              500 ps      104 ps     396 ps        135 um
 =====  =============================================  ==========  =========  ============  =============
 
 The clock OCV is the 5% derate on the parts of the launch and capture clock
 paths that the two do not share, which the timer does not credit back. It
 was measured at SS on the worst path of each edge with the banks timed flat
-in the top (run flat_timing_6, on runs top_eco_7 and bank_eco_3), and it
+in the top (run flat_timing_7, on runs top_eco_9 and signoff_run_1), and it
 comes out of the rest. A stage at a port takes the clock of the register
-that the port delays count from. Edges 2 and 8 carry 66 to 69 ps, since
+that the port delays count from. Edges 2 and 8 carry 64 to 67 ps, since
 each bank hangs on the hub of its half and shares the root and the half's
 trunk with the broadcast and merge registers of that half (section 10.4;
-about 47 ps of CRPR credit). Edges 0, 1, 9 and the outputs carry 95 to
-103 ps: their paths run between the spine centre (the key input and output
+about 46 ps of CRPR credit). Edges 0, 1, 9 and the outputs carry 94 to
+107 ps: their paths run between the spine centre (the key input and output
 registers, and the port delays' reference register) and a half, and share
-only the root of the tree (13 to 20 ps of credit). When the far bank
+only the root of the tree (10 to 19 ps of credit). Edges 3 to 7 lie inside a
+bank and carry 21 to 40 ps. When the far bank
 columns took ``clk`` at the port (run flat_timing_3), edges 2 and 8 carried
 about 100 ps and the centre edges about 60. The figures on the SRAM edges
 rest on the macros' typical view and are estimates.
@@ -1300,11 +1305,11 @@ The bank's constraints give the top 600 ps of each cycle at every bank port,
 as the latest input arrival and as the output delay, and no time at the
 early end. Both count from the clock at the bank's reference register, the
 register nearest its mean clock arrival (section 9.1). The bank's own
-sign-off run (run bank_signoff_2) puts that clock 382.2 ps after the bank's
-``clk`` pin at SS and 243.5 ps at FF. Seen from the ``clk`` pin at SS, an
-input may arrive until 982.2 ps after the clock edge and must not change
-before 382.2 ps, and an output must reach the pin within 782.2 ps of the
-edge that launched it.
+sign-off run (run signoff_run_1, on the bank of run bank_eco_3) puts that
+clock 356.2 ps after the bank's ``clk`` pin at SS and 227.8 ps at FF. Seen
+from the ``clk`` pin at SS, an input may arrive until 956.2 ps after the
+clock edge and must not change before 356.2 ps, and an output must reach the
+pin within 756.2 ps of the edge that launched it.
 
 The bank's timing views give each data and scan input a slew limit of
 80 ps (``max_transition``), which the top's repair and its sign-off hold the
@@ -1319,12 +1324,13 @@ clock pin is held by the clock slew limit of the top's tree instead.
 
 Section 12.7 sets the top's share from the top's own arrival and required
 times at the bank pins. They were taken with the banks timed flat in the top
-(run flat_timing_3, on runs top_final_1 and bank_final_2). For each pin group
+(run flat_timing_7, on runs top_eco_9 and signoff_run_1). For each pin group
 and bank the check takes the path with the least slack through the group's
 pins and splits the time at the bank pin into the lines below, and a group
 takes the figure of its worst bank. The net across the bank edge is counted
 with the top. The times are taken at the first cell inside the bank on the
-way in and at the bank's output driver on the way out.
+way in and at the bank's output driver on the way out. The tables are printed
+by ``scripts/port_budget_tables.py`` from the flat timing summaries.
 
 - Capture terms, for an output: the period less the uncertainty and the
   setup time of the top register, or for hold the uncertainty and the hold
@@ -1341,85 +1347,90 @@ way in and at the bank's output driver on the way out.
 An input's latest arrival is the skew plus the data plus the clock OCV. An
 output's required time is the capture terms plus the skew, less the data and
 the clock OCV. For hold the clock OCV changes sign. The functional groups at
-SS are derived for setup in the following table (times in ps).
+SS are derived for setup in the following table (times in ps; ``rst_n`` is
+the bank's core reset input).
 
-====================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
-Line                  ``lk_``     ``up_``     ``col_``    ``rst_n``   ``up_``     ``col_``    ``hit_``
-                      in          in          in          in          out         out         out
-====================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
-Worst bank            u_bank7     u_bank3     u_bank7     u_bank7     u_bank7     u_bank3     u_bank0
-Capture terms                                                         952.2       926.1       910.6
-Clock skew            351.6       371.7       394.6       473.8       366.6       370.8       377.2
-Data                  620.2       336.1       227.9       87.1        712.1       618.6       692.9
-Clock OCV             86.2        88.3        87.9        91.6        86.3        86.1        87.4
-Arrival or required   1058.1      796.0       710.3       652.5       520.4       592.2       507.4
-Bank budget           982.2       982.2       982.2       982.2       782.2       782.2       782.2
-Margin                -75.9       186.2       271.9       329.7       -261.8      -190.0      -274.8
-====================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+.. Printed by scripts/port_budget_tables.py from run flat_timing_7
+
+===================  ==========  ==========  ===========  ============  ===========  ============  ============
+Line                 ``lk_`` in  ``up_`` in  ``col_`` in  ``rst_n`` in  ``up_`` out  ``col_`` out  ``hit_`` out
+===================  ==========  ==========  ===========  ============  ===========  ============  ============
+Worst bank           u_bank6     u_bank0     u_bank1      u_bank6       u_bank7      u_bank4       u_bank3
+Capture terms                                                           942.7        923.5         938.0
+Clock skew           348.1       395.8       470.4        362.9         309.2        467.3         319.3
+Data                 508.2       396.1       137.1        288.0         701.8        680.3         675.8
+Clock OCV            52.3        56.3        85.4         53.0          54.4         85.6          50.1
+Arrival or required  908.6       848.2       692.9        703.9         495.7        624.8         531.4
+Bank budget          956.2       956.2       956.2        956.2         756.2        756.2         756.2
+Margin               47.6        108.0       263.3        252.3         -260.5       -131.3        -224.8
+===================  ==========  ==========  ===========  ============  ===========  ============  ============
 
 The hold derivation at SS and FF is given in the following table, with the
 earliest input arrival and the earliest time at which an output may change
 (times in ps).
 
-====================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
-Line                  ``lk_``     ``up_``     ``col_``    ``rst_n``   ``up_``     ``col_``    ``hit_``
-                      in          in          in          in          out         out         out
-====================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
-SS worst bank         u_bank1     u_bank0     u_bank3     u_bank0     u_bank5     u_bank5     u_bank5
-SS capture terms                                                      14.1        13.8        14.8
-SS clock skew         329.8       333.8       333.2       366.3       377.5       386.8       374.2
-SS data               98.0        97.6        92.0        76.2        61.4        62.5        49.5
-SS clock OCV          31.9        83.9        83.4        86.6        47.5        48.3        47.7
-SS earliest time      395.9       347.5       341.8       355.9       377.8       386.4       387.2
-SS bank budget        382.2       382.2       382.2       382.2       382.2       382.2       382.2
-SS margin             13.7        -34.7       -40.4       -26.3       4.4         -4.2        -5.0
-FF worst bank         u_bank6     u_bank0     u_bank3     u_bank0     u_bank5     u_bank5     u_bank5
-FF capture terms                                                      13.8        14.3        19.2
-FF clock skew         182.5       176.6       173.6       203.9       220.8       232.9       341.6
-FF data               58.5        50.6        47.6        39.4        34.4        17.7        153.6
-FF clock OCV          30.6        52.9        52.7        55.2        30.9        31.6        37.5
-FF earliest time      210.3       174.3       168.5       188.1       231.0       261.2       244.7
-FF bank budget        243.5       243.5       243.5       243.5       243.5       243.5       243.5
-FF margin             -33.2       -69.2       -75.0       -55.5       12.5        -17.6       -1.2
-====================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+================  ==========  ==========  ===========  ============  ===========  ============  ============
+Line              ``lk_`` in  ``up_`` in  ``col_`` in  ``rst_n`` in  ``up_`` out  ``col_`` out  ``hit_`` out
+================  ==========  ==========  ===========  ============  ===========  ============  ============
+SS worst bank     u_bank7     u_bank7     u_bank7      u_bank2       u_bank5      u_bank5       u_bank1
+SS capture terms                                                     10.5         14.4          12.9
+SS clock skew     312.9       289.9       291.1        337.4         353.3        353.0         363.2
+SS data           88.8        84.8        109.9        208.1         137.1        59.1          73.7
+SS clock OCV      53.8        53.3        53.3         54.8          79.5         79.5          53.5
+SS earliest time  348.0       321.5       347.7        490.8         306.3        387.7         355.9
+SS bank budget    356.2       356.2       356.2        356.2         356.2        356.2         356.2
+SS margin         -8.2        -34.7       -8.5         134.6         49.9         -31.5         0.3
+FF worst bank     u_bank7     u_bank7     u_bank7      u_bank7       u_bank5      u_bank6       u_bank1
+FF capture terms                                                     -2.2         11.6          3.0
+FF clock skew     162.6       157.8       157.3        175.7         204.3        298.8         197.9
+FF data           45.9        44.4        46.0         130.4         87.8         102.6         29.0
+FF clock OCV      35.3        35.8        35.7         36.0          51.0         39.5          33.5
+FF earliest time  173.2       166.4       167.6        270.1         165.3        247.3         205.4
+FF bank budget    227.8       227.8       227.8        227.8         227.8        227.8         227.8
+FF margin         -54.5       -61.4       -60.2        42.3          62.5         -19.6         22.3
+================  ==========  ==========  ===========  ============  ===========  ============  ============
 
 The scan group is timed in ``shift``, where the top's scan ports take 5 ns of
 the 10 ns period and feed the bank scan inputs directly. The data of the
 scan inputs includes that port delay. The derivation is given in the
 following table (times in ps).
 
-=====================  =============  =============  ===========  ===========
-Line                   SS setup, in   SS setup, out  SS hold, in  SS hold, out
-=====================  =============  =============  ===========  ===========
-Worst bank             u_bank3        u_bank2        u_bank0      u_bank0
-Capture terms                         9950.6                      18.9
-Clock skew             340.1          371.7          346.1        399.4
-Data                   5889.7         384.0          36.1         15.3
-Clock OCV              85.3           45.5           85.2         89.8
-Time at the pin        6315.1         9892.8         297.0        492.9
-Bank budget            982.2          9782.2         382.2        382.2
-Margin                 -5332.9        110.6          -85.2        -110.7
-=====================  =============  =============  ===========  ===========
+===============  ============  =============  ===========  ============
+Line             SS setup, in  SS setup, out  SS hold, in  SS hold, out
+===============  ============  =============  ===========  ============
+Worst bank       u_bank3       u_bank6        u_bank0      u_bank1
+Capture terms                  9950.3                      16.7
+Clock skew       350.3         350.4          343.7        356.0
+Data             5910.3        331.2          49.4         45.3
+Clock OCV        89.2          90.0           89.8         89.4
+Time at the pin  6349.8        9879.6         303.2        416.8
+Bank budget      956.2         9756.2         356.2        356.2
+Margin           -5393.6       123.4          -53.0        -60.6
+===============  ============  =============  ===========  ============
 
-At FF the scan inputs arrive 84.1 ps before the budget and the scan outputs
-must hold 40.1 ps past it.
+At FF the scan inputs arrive 69.8 ps before the budget and the scan
+outputs must hold 7.5 ps past it.
 
-The clock OCV is 86 to 92 ps on every functional group at SS, because the
-worst bank of each group is a far bank, whose clock shares only the ``clk``
-port with the top's registers (section 12.4). The key inputs arrive 75.9 ps
-after the budget. This is the flat setup miss of -39.5 ps into the key
-register of ``u_bank7`` seen from the bank pin, where the bank's own run,
-given the budget, has 84.8 ps. The update, column and reset inputs arrive
-186 to 330 ps before the budget. At the outputs the top needs the data 190
-to 275 ps before the budget lets the bank deliver it, because the read-data,
-column and result nets run for up to 712 ps to the registers at the middle
-of each half. The flat paths from the bank outputs still pass (55.8 ps at
-worst, from ``col_out`` of ``u_bank3``), since the bank's output registers
-launch well before the budget's limit. For hold, the update, column and
-reset inputs change up to 40.4 ps before the budget's earliest time at SS and
-75.0 ps at FF. The bank's own hold check assumes a later change than the top
-delivers. The column and result outputs must hold up to 5.0 ps past the
-reference clock at SS and 17.6 ps at FF.
+At SS the clock OCV of the key, update and reset inputs and of the read-data
+and result outputs is 50 to 56 ps, because each bank hangs on the hub of its
+half and shares the root and the half's trunk with the top registers that it
+talks to (section 12.4; about 45 ps of CRPR credit). The column groups carry
+85 ps: their worst paths run to and from column bus registers (bits 1 and 15
+of ``u_col_bus.half_column``, for instance) that share only the root with the
+bank's clock. The key inputs arrive 47.6 ps before the budget (75.9 ps after
+it in run flat_timing_3, when the far bank columns took ``clk`` at the port),
+and the update, column and reset inputs 108 to 263 ps before it. At the
+outputs the top needs the data 131 to 261 ps before the budget lets the bank
+deliver it, because the read-data, column and result nets run for up to
+702 ps to the registers at the middle of each half. The flat paths from the
+bank outputs still pass (47.6 ps at worst, from ``up_rdata[7]`` of
+``u_bank7``), since the bank's output registers launch well before the
+budget's limit. For hold, the key, update and column inputs change up to
+34.7 ps before the budget's earliest time at SS and 61.4 ps at FF, so the
+bank's own hold check assumes a later change than the top delivers; the reset
+input changes after it. The column outputs must hold up to 31.5 ps past the
+reference clock at SS and 19.6 ps at FF, and the read-data and result outputs
+meet the budget's 0 ps.
 
 The budgets that follow from these figures by the rule of section 12.7 are
 listed below, as port delays of the bank's constraints counted from its
@@ -1428,33 +1439,27 @@ reference register. Each maximum is the top's time at SS rounded up to
 out to 10 ps. The constraints still hold 600 ps and 0 ps. A change needs new
 runs of both levels and of the flat check.
 
-=============  ====  ===========  =================  =====================================================
-Group          Edge  Now (ps)     Proposed (ps)      Reason
-=============  ====  ===========  =================  =====================================================
-``lk_``        in    600 / 0      680 / -40          arrives 675.9 ps after the reference clock at SS and
-                                                     33.2 ps before it at FF
-``up_``        in    600 / 0      420 / -70          413.8 ps after, 69.2 ps before
-``col_``       in    600 / 0      330 / -80          328.1 ps after, 75.0 ps before
-``rst_n``      in    600 / 0      280 / -60          270.3 ps after, 55.5 ps before
-``up_``        out   600 / 0      870 / 0            needed 861.8 ps before the next reference clock,
-                                                     hold met by 4.4 ps
-``col_``       out   600 / 0      790 / -20          790.0 ps, hold short by 17.6 ps at FF
-``hit_``       out   600 / 0      880 / -10          874.8 ps, hold short by 5.0 ps at SS
-``scan_``      in    600 / 0      5940 / -90         in ``shift``, 5932.9 ps after, of which 5 ns is the
-                                                     top's port delay, and 85.2 ps before
-``scan_``      out   600 / 0      490 / -120         in ``shift``, 489.4 ps, hold short by 110.7 ps at SS
-=============  ====  ===========  =================  =====================================================
+=========  ====  ========  =============  ========================================
+Group      Edge  Now (ps)  Proposed (ps)  Figures
+=========  ====  ========  =============  ========================================
+``lk_``    in    600 / 0   560 / -60      552.4, hold -8.2 at SS and -54.5 at FF
+``up_``    in    600 / 0   500 / -70      492.0, hold -34.7 at SS and -61.4 at FF
+``col_``   in    600 / 0   340 / -70      336.7, hold -8.5 at SS and -60.2 at FF
+``rst_n``  in    600 / 0   350 / 0        347.7, hold +134.6 at SS and +42.3 at FF
+``up_``    out   600 / 0   870 / 0        860.5, hold +49.9 at SS and +62.5 at FF
+``col_``   out   600 / 0   740 / -40      731.3, hold -31.5 at SS and -19.6 at FF
+``hit_``   out   600 / 0   830 / 0        824.8, hold +0.3 at SS and +22.3 at FF
+``scan_``  in    600 / 0   6000 / -70     5993.6, hold -53.0 at SS and -69.8 at FF
+``scan_``  out   600 / 0   480 / -70      476.6, hold -60.6 at SS and -7.5 at FF
+=========  ====  ========  =============  ========================================
 
-With these budgets the bank's own run gives the column and reset inputs
-270 to 320 ps more, where it now misses by 12.1 ps (run bank_signoff_2), and
-takes 80 ps from the key inputs, which then keep 4.8 ps. No split of the
-cycle closes the key path itself, which misses flat. At the outputs the bank
-keeps 90 to 180 ps after its reference clock. In the bank's own run the
-read-data and result outputs would then miss by 5.7 and 6.8 ps, and the
-column outputs by 117.9 ps at ``col_out[2]``, which has 72.1 ps at 600 ps.
-The flat run passes these paths, because the worst top path and the latest
-bank output of a group are not on one path. One budget for a whole group is
-pessimistic at the outputs.
+With these budgets the bank's own run would give the key inputs 40 ps more
+and the update, column and reset inputs 100 to 260 ps more, and would keep
+130 to 260 ps after its reference clock for its outputs instead of 400 ps.
+The bank's own run has not been timed with these budgets. The flat run passes
+every path across the bank edge (``make flat-timing``), because the worst top
+path and the latest bank output of a group are not on one path. One budget
+for a whole group is pessimistic at the outputs.
 
 12.5 Hold buffers at macro inputs
 ---------------------------------
@@ -1481,9 +1486,9 @@ because the two drops add. The limits files of the two levels hold these
 shares at peak power. At 0.70 V they are 5.6 mV and 11.2 mV. The grid note
 reports each rail at 1.25 times peak, where the shares are 1.0% and 2.0%.
 
-The bank gets the smaller share because its current of about 95 mA at peak
+The bank gets the smaller share because its current of about 98 mA at peak
 enters over M6 pins spread over its whole area, while the top carries about
-780 mA from bumps 100 um apart for each rail through M9, M8 and M7 (section
+810 mA from bumps 100 um apart for each rail through M9, M8 and M7 (section
 11.3, at the SRAMs' Liberty power).
 
 The strap pitches of each level are chosen by this rule. The bank's M5 and M6
