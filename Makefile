@@ -8,7 +8,7 @@ THREADS ?= 8
 
 LEVELS  := acl_bank acl_top
 
-.PHONY: all test ci model cases cases-check unit sim sim-bank sim-top sim-full xcheck \
+.PHONY: all test ci model cases cases-check unit sim sim-bank sim-top sim-full sim-slot-reset xcheck \
         function-bank function-top early-bank early-top clean
 
 all: test
@@ -45,10 +45,14 @@ sim-top:
 xcheck:
 	bash scripts/xcheck_reset.sh
 
-# The full-table run takes about 35 s on its own, so it is kept out of the
-# sign-off run list and run here.
+# Top bench runs kept out of the sign-off bench, which takes at most twelve
+# runs in 40 s together: the full-table run (about 35 s alone) and the core resets
+# started at each frame phase around an update slot (about 45 s).
 sim-full:
-	bash scripts/sim_full.sh
+	SIM_TEST=full SIM_SEED=11 SIM_JOBS=$(THREADS) bash scripts/sim_extra.sh
+
+sim-slot-reset:
+	SIM_TEST=slot_reset SIM_SEED=21 SIM_JOBS=$(THREADS) bash scripts/sim_extra.sh
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -104,7 +108,7 @@ signoff-top:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS := unit cases-check xcheck function-bank function-top acl_bank-place \
+CI_STEPS := unit cases-check xcheck sim-slot-reset function-bank function-top acl_bank-place \
             acl_bank-check-flow acl_bank-check-floorplan early-bank acl_bank-views \
             acl_top-synth early-top
 

@@ -482,4 +482,8 @@ valid bits, drops lookups in flight, and sets ``hit_*``, ``col_out`` and
 ``up_rdata`` to 0. While it is low, every operation and lookup is ignored. The
 memories are not cleared, and the row hold register keeps its contents. A row
 read whose update slot is the last cycle before ``rst_n`` falls is dropped, so
-the row hold register then still holds the row read before it.
+the row hold register then still holds the row read before it. An entry
+write presented in one of the last three cycles before ``rst_n`` falls is
+dropped as well, while a row write presented in the last cycle is done. After
+a reset every slot is free and each landing writes its column and entry word
+again, so neither case leaves a trace in a result.

@@ -1604,6 +1604,11 @@ top        ``+test=key_reset``        the key sweep of ``core_reset`` alone, out
                                       list
 top        ``+test=status_reset``     the long resets of ``core_reset`` with ``STATUS`` read back
                                       to back, alone, outside the sign-off list
+top        ``+test=slot_reset``       core resets whose first cycle falls on each frame phase
+                                      around an update slot, idle, with keys, and in the slots of
+                                      ``DELETE``, ``READ`` and a two-move ``INSERT``, then the
+                                      table checked empty, outside the sign-off list
+                                      (``make sim-slot-reset``, also in CI)
 bank       ``+test=workload``         the bank's power workload, with back-to-back random keys and a
                                       row read or write in every update slot
 =========  =========================  ================================================================

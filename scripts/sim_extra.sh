@@ -1,14 +1,16 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# sim_full.sh    Full-table run of the top testbench
+# sim_extra.sh    Top testbench runs outside the sign-off list
 # ==============================================================================
 set -uo pipefail
 
-out=build/sim_full
+test=${SIM_TEST:-full}
+seed=${SIM_SEED:-11}
+out=build/sim_$test
 seconds=${SIM_SECONDS:-300}
 
 verdict() {
-  echo "SIM_FULL $1"
+  echo "SIM $test $1"
   [ "${1%%:*}" = PASS ]
   exit $?
 }
@@ -35,13 +37,13 @@ endmodule
 MODEL
 
 # shellcheck disable=SC2086
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+if ! verilator --binary --timing -j "${SIM_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
        --top-module acl_top_tb --Mdir "$out/obj" -o bench \
        $rtl rtl/models/*.v "$out/icg_model.sv" tb/acl_top_tb.sv > "$out/build.log" 2>&1; then
   verdict "FAIL: build error, see $out/build.log"
 fi
 
-timeout "$seconds" "$out/obj/bench" +test=full +seed=11 +period_ns=1.0 > "$out/run.log" 2>&1
+timeout "$seconds" "$out/obj/bench" "+test=$test" "+seed=$seed" +period_ns=1.0 > "$out/run.log" 2>&1
 status=$?
 [ $status -eq 124 ] && verdict "FAIL: time-out after $seconds s"
 # Verilator appends its own report after the bench's last line.
