@@ -84,7 +84,9 @@ rail at the points of the bump map (run top_ir_1). ``make ir-sum`` scales
 both figures to 1.25 times that power and adds them.
 
 The following table gives the figures of the final databases, at peak
-power and at 1.25 times peak, against the limits of each level.
+power and at 1.25 times peak, against the limits of each level. Run
+signoff_run_2 (``make signoff`` from a clean checkout, release 1.0) rebuilt
+both levels and gave the same figures in its drop checks.
 
 ======  =========================  =========================  ==================
 Rail    Bank, at 68.9 mW           Top, at 566 mW             Sum at 1.25 x peak

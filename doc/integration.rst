@@ -18,8 +18,8 @@ copies of the hardened partition ``acl_bank``, which the chip does not see
 separately. The switch places four such blocks, one per pipeline.
 
 The figures in these notes were read from the routed databases of runs
-top_eco_9 (top) and bank_eco_3 (bank, rebuilt to the same figures in run
-signoff_run_1): the clock figures from ``make views`` (section 9) and
+top_eco_9 (top) and bank_eco_3 (bank), which ``make signoff`` from a clean
+checkout rebuilt to the same figures in run signoff_run_2 (release 1.0): the clock figures from ``make views`` (section 9) and
 ``make check-targets``, the pin figures from the Liberty views of
 ``make views``, the scan chains from ``make scan-shift``, the supply pins
 from the LEF. The

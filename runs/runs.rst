@@ -20,7 +20,9 @@ whole run on the same layout. Run signoff_run_1 is make signoff from a
 clean clone, stopped after the top's ECO stage; its top figures are the
 sign-off command's timing group alone. The row of top_eco_8 gives its
 first pass; its second pass stopped in the clock step, and run again it
-was stopped as not converging.
+was stopped as not converging. Run signoff_run_2 is make signoff from a clean clone at commit
+86bc0a6, the design of release 1.0, through every step; its databases equal
+those of runs bank_eco_3 and top_eco_9.
 
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========
 Run             Level      Stage reached   WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC count   Area (um2)
@@ -77,4 +79,6 @@ top_final_7     acl_top    detailed route  -25.5 (f)  -134 (f)    -4.2 (f)   0  
 top_eco_9       acl_top    ECO, routed     -4.5 (f)   not read    +9.9 (f)   0         0           not read
 top_signoff_7   acl_top    sign-off        +10.5      0           +9.9       0         0           4,099
 flat_timing_7   both       flat timing     +10.5      not read    +7.2       not run   not run     not read
+signoff_run_2   acl_bank   sign-off        +24.8      0           +6.4       0         0           4,857
+signoff_run_2   acl_top    sign-off        +10.5      0           +9.9       0         0           4,099
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========
