@@ -22,7 +22,9 @@ sign-off command's timing group alone. The row of top_eco_8 gives its
 first pass; its second pass stopped in the clock step, and run again it
 was stopped as not converging. Run signoff_run_2 is make signoff from a clean clone at commit
 86bc0a6, the design of release 1.0, through every step; its databases equal
-those of runs bank_eco_3 and top_eco_9.
+those of runs bank_eco_3 and top_eco_9. Runs bank_release_1 and
+top_release_1 are ``signoff run --release`` on its databases: the bank
+passes, the top fails on the drop row alone.
 
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========
 Run             Level      Stage reached   WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC count   Area (um2)
@@ -81,4 +83,6 @@ top_signoff_7   acl_top    sign-off        +10.5      0           +9.9       0  
 flat_timing_7   both       flat timing     +10.5      not read    +7.2       not run   not run     not read
 signoff_run_2   acl_bank   sign-off        +24.8      0           +6.4       0         0           4,857
 signoff_run_2   acl_top    sign-off        +10.5      0           +9.9       0         0           4,099
+bank_release_1  acl_bank   release         +24.8      0           +6.4       0         0           4,857
+top_release_1   acl_top    release         +10.5      0           +9.9       0         0           4,099
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========

@@ -125,3 +125,33 @@ below their headers, and ``make ir-top`` read the same layout checksum
 (``3a9164048fa8``) as on run top_eco_9. The layout pictures that
 ``make pictures`` scales from the run's final reports equal the committed
 ones pixel for pixel, so they were not replaced.
+
+``make views`` then ran in the same clone on the run's databases (2
+threads, about 8 minutes) and passed every check of both levels, with the
+read-back giving the sign-off runs' worst setup and hold at SS (top +10.5
+and +19.3 ps, bank +24.8 and +38.1 ps). Its LEF, Liberty and netlist files
+equal byte for byte those written earlier from runs top_eco_9 and
+bank_eco_3, from which the integration notes take their figures.
+
+Release runs
+------------
+
+The release run of the top
+(``signoff run signoff/acl_top.toml --release -j 12 --out build/release/acl_top``,
+46 minutes 48 seconds, started once the top's sign-off had ended, beside
+the drop checks, the flat timing and ``make views``; excerpt in
+``top_release_1.txt``) passed every check that the sign-off run passed, and
+the record check, but not the drop, since the release bars accept no open
+row::
+
+    FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 4.9221 % (at most 1.6), 34.5 mV at u_bank2
+          fail drop/VSS: 5.0751 % (at most 1.6), 35.5 mV at u_bank4
+    PASS  record       20 of 20 items passed
+    SIGNOFF FAIL acl_top (not signed off): 30 passed; failed: ir; not
+    applicable: frozen, antenna, faults
+
+The bank's release run passed (section Bank). Release 1.0 therefore holds a
+signed-off bank and a top that is signed off in every check but the drop,
+whose sign-off analysis draws each bank from one node and is open as a fault
+of the command (``signoff/pending``); ``make ir-top`` stands in for it.

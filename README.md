@@ -11,54 +11,74 @@ seven lookups in eight cycles with a latency of ten cycles.
 
 ![Routed top level](runs/acl_top_routed.png)
 
-The routed top (run `top_eco_9`, 1,580 x 308 um): two rows of four
-hardened banks along the spine, the top's cells and wiring in the spine,
-the key pins over the north row at the centre and the result pins on the
-south edge. The routed bank (run `bank_eco_3`, 380 x 135 um) is in
+The routed top of release 1.0 (run `signoff_run_2`, 1,580 x 308 um): two
+rows of four hardened banks along the spine, the top's cells and wiring in
+the spine, the key pins over the north row at the centre and the result pins
+on the south edge. The routed bank (380 x 135 um) is in
 [runs/acl_bank_routed.png](runs/acl_bank_routed.png), with its sixteen
 chunk SRAMs in eight facing pairs, the logic strip and the entry SRAM to the
 north, and the row-bit wiring on M6 over the macros. Both pictures are the
 flow's own final routing views, scaled by `make pictures`, and the drop
 maps of the flow's own analysis stand beside them.
 
+## Release 1.0
+
+Release 1.0 is the design of commit `86bc0a6`. One `make signoff` from a
+clean checkout of that commit (run `signoff_run_2`,
+[record](runs/signoff_run_2.rst)) built both levels from the sources to GDS
+with their ECO stages in 4 hours 40 minutes on this machine's 15 cores, ran
+the sign-off command on each level and the project's own checks, and gave
+the figures below. The commits after `86bc0a6` change documents, run records
+and the wording of the pending drop row, and add one top bench run outside
+the sign-off bench with its make target and CI step (`make sim-slot-reset`).
+The RTL, constraints, flow, sign-off configurations and the scripts of the
+flow and the checks are those of `86bc0a6`, apart from the script of the
+bench runs outside sign-off (`scripts/sim_extra.sh`, renamed and given a
+test name).
+
+| Level | `make signoff` (run `signoff_run_2`) | `signoff run --release` |
+|---|---|---|
+| `acl_bank` | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 passed (the record check included, [excerpt](runs/bank_release_1.txt)) |
+| `acl_top` | SIGNOFF OPEN, 29 checks passed, the drop open under its 'tool:' row | SIGNOFF FAIL, 30 passed, the drop failed, since no row may stay open ([excerpt](runs/top_release_1.txt)) |
+
+The bank is signed off. The top is not: the sign-off command's drop
+analysis draws each bank's power from one node and reads 4.92% and 5.08%
+there, which stands open in `signoff/pending` as a fault of the command's
+model (the row starting with 'tool:'), and the release bars allow nothing
+open. `make ir-top`, which spreads each bank's current over its straps,
+stands in and reads 1.06% and 1.02% against 1.6%. `make flat-timing`,
+`make check-targets`, `make scan-shift`, `make ir-top` and `make ir-sum`
+pass in the same run. The bank and the top came out of the run equal, figure
+for figure, to runs `bank_eco_3` and `top_eco_9`, which were built stage by
+stage before it, so the records of those runs describe these databases.
+All runs are recorded in [runs/](runs/runs.rst).
+
 ## Targets and results
 
-The figures in the table come from databases that the flow and ECO stages
-built stage by stage in work folders outside the checkout, and from the
-sign-off runs and the project's own checks on them: the bank of run
-`bank_eco_3` (commit `cb07bcd`), which `make signoff` at commit `74e82d8`
-(run `signoff_run_1`) rebuilt to the same figures, and the top of run
-`top_eco_9`, built by the sources of commit `a7dfa76` on the bank views of
-run `signoff_run_1`. The bank gives SIGNOFF PASS. The top gives SIGNOFF
-OPEN (run `top_signoff_7`): it passes every check of the sign-off command
-but the drop, which stands open as a fault of the command's model (see
-Status). `make flat-timing`, `make check-targets`, `make scan-shift`,
-`make ir-top` and `make ir-sum` pass on these databases. No `make signoff`
-from a clean checkout has run on commit `a7dfa76` or later, so the design
-is not signed off by the project's own rule. All runs are recorded in
-[runs/](runs/runs.rst).
+The following table gives each target against the figures of run
+`signoff_run_2`.
 
-| Target (the specification's limit) | Measured | Run |
-|---|---|---|
-| Core clock 1.0 GHz at SS, bank | setup +24.8 ps at SS; hold +6.4 ps at FF, +22.3 ps at TT, +38.1 ps at SS, both modes | `bank_eco_3` ([excerpt](runs/bank_signoff_4.txt)) |
-| Core clock 1.0 GHz at SS, top | setup +10.5 ps at SS; hold +9.9 ps at FF, +14.1 ps at TT, +19.3 ps at SS, both modes | `top_eco_9` ([excerpt](runs/top_signoff_7.txt)) |
-| Core clock across the hierarchy (flat) | passes at SS and FF in both modes: setup +10.5 ps (the top's key input), +47.6 ps from the banks, +123.5 ps into them; hold +7.2 ps at FF (inside `u_bank2`), +12.1 ps at SS | `make flat-timing` on `top_eco_9` ([record](runs/flat_timing_7.rst)) |
-| Slew at the bank inputs at most 80 ps (the bank's port budget) | worst 60.8 ps at SS at `u_bank4/lk_key[127]`; 608 pins were over on run `top_eco_4`, before the limit stood in the bank's views | `top_eco_9` |
-| Port-register skew at most 50 ps | bank 38.3 ps at SS, 35.4 ps at TT, 35.0 ps at FF; top 29.8 ps at SS, 19.2 ps at TT, 13.4 ps at FF | `bank_eco_3`, `top_eco_9` |
-| Register port 100 MHz, scan shift 100 MHz | constrained; the sdc check passes at both levels in both modes | `bank_eco_3`, `top_eco_9` |
-| Uncertainty 30/8 ps; key 450/400 ps; result 400 ps; register port 5 ns | in the constraints; sdc check passes | `bank_eco_3`, `top_eco_9` |
-| Key-to-result latency at most 10 cycles | 10 cycles (`bench_latency_cycles`) | top bench, workload run |
-| Seven lookups in eight cycles | 875 per 1,000 cycles | top bench, workload run |
-| Bank utilization 53% | 54.3% (cells and macros over the core) | `make check-targets` on `bank_eco_3` |
-| Outlines at RTL freeze (the specification's goals) | bank 51,300 um2 (380 x 135 um), top 486,640 um2 (1,580 x 308 um) | `bank_eco_3`, `top_eco_9` |
-| Channels between banks at most 12 um | 10 um | `make check-targets` on `top_eco_9` |
-| Banks M1 to M6, top M1 to M7, M8 and M9 power only | both levels: no signal above their top layer, no router violation, DRC and LVS pass | `bank_eco_3`, `top_eco_9` |
-| SLVT at most 32% of cells | bank 6.95%, top 6.56% of standard cells | `make check-targets` on `bank_eco_3` and `top_eco_9` |
-| Static IR drop within 3% at 1.25 times peak (0.8% bank, 1.6% top, at peak) | bank 0.58% on VDD and 0.79% on VSS at 68.9 mW; top 1.06% on VDD and 1.02% on VSS at 566 mW (`make ir-top`); sum at 1.25 times peak 2.05% on VDD and 2.26% on VSS (`make ir-sum`). The sign-off command's own top figure (4.92% and 5.08%) draws each bank at one node | `bank_eco_3`, `top_eco_9` |
-| Cells, bank (estimate 23,500) | 20,285 at synthesis | `bank_eco_3` |
-| Cells, top (estimate 14,000) | 17,683 at synthesis (the eight banks not counted) | `top_eco_9` |
-| SRAM macros | 136 (16 `fakeram_256x128` and 1 `fakeram7_128x64` in each bank) | `bank_eco_3` |
-| Testbench, coverage, mutants | bank: bench, coverage (100% of lines and branches), mutants (all killed), gate-level simulation and equivalence pass; top: bench 16/16, coverage, gate-level simulation and equivalence pass, mutants 30 of 30 and 19 of 20 caught (survivor 99, argued equivalent in the Caddo-ACL Specification, section 13.3) | `bank_eco_3`, `top_eco_9` (`top_signoff_7`) |
+| Target (the specification's limit) | Measured |
+|---|---|
+| Core clock 1.0 GHz at SS, bank | setup +24.8 ps at SS; hold +6.4 ps at FF, +22.3 ps at TT, +38.1 ps at SS, both modes ([excerpt](runs/bank_signoff_5.txt)) |
+| Core clock 1.0 GHz at SS, top | setup +10.5 ps at SS; hold +9.9 ps at FF, +14.1 ps at TT, +19.3 ps at SS, both modes ([excerpt](runs/top_signoff_8.txt)) |
+| Core clock across the hierarchy (flat) | passes at SS and FF in both modes: setup +10.5 ps (the top's key input), +47.6 ps from the banks, +123.5 ps into them; hold +7.2 ps at FF (inside `u_bank2`), +12.1 ps at SS (`make flat-timing`) |
+| Slew at the bank inputs at most 80 ps (the bank's port budget) | worst 60.8 ps at SS at `u_bank4/lk_key[127]` |
+| Port-register skew at most 50 ps | bank 38.3 ps at SS, 35.4 ps at TT, 35.0 ps at FF; top 29.8 ps at SS, 19.2 ps at TT, 13.4 ps at FF |
+| Register port 100 MHz, scan shift 100 MHz | constrained; the sdc check passes at both levels in both modes |
+| Uncertainty 30/8 ps; key 450/400 ps; result 400 ps; register port 5 ns | in the constraints; sdc check passes |
+| Key-to-result latency at most 10 cycles | 10 cycles (`bench_latency_cycles`, top bench workload run) |
+| Seven lookups in eight cycles | 875 per 1,000 cycles (top bench workload run) |
+| Bank utilization 53% | 54.3% (cells and macros over the core, `make check-targets`) |
+| Outlines at RTL freeze (the specification's goals) | bank 51,300 um2 (380 x 135 um), top 486,640 um2 (1,580 x 308 um) |
+| Channels between banks at most 12 um | 10 um (`make check-targets`) |
+| Banks M1 to M6, top M1 to M7, M8 and M9 power only | both levels: no signal above their top layer, no router violation, DRC and LVS pass |
+| SLVT at most 32% of cells | bank 6.95%, top 6.56% of standard cells (`make check-targets`) |
+| Static IR drop within 3% at 1.25 times peak (0.8% bank, 1.6% top, at peak) | bank 0.58% on VDD and 0.79% on VSS at 68.9 mW; top 1.06% on VDD and 1.02% on VSS at 566 mW (`make ir-top`); sum at 1.25 times peak 2.05% on VDD and 2.26% on VSS (`make ir-sum`). The sign-off command's own top figure (4.92% and 5.08%) draws each bank at one node |
+| Cells, bank (estimate 23,500) | 20,285 at synthesis |
+| Cells, top (estimate 14,000) | 17,683 at synthesis (the eight banks not counted) |
+| SRAM macros | 136 (16 `fakeram_256x128` and 1 `fakeram7_128x64` in each bank) |
+| Testbench, coverage, mutants | bank: bench, coverage (100% of lines and branches), mutants (all killed), gate-level simulation and equivalence pass; top: bench 16/16, coverage, gate-level simulation and equivalence pass, mutants 30 of 30 and 19 of 20 caught (survivor 99, argued equivalent in the Caddo-ACL Specification, section 13.3) |
 
 The SRAMs have a typical view only, so every figure on a path through them,
 and the power and drop figures, are estimates.
@@ -68,93 +88,61 @@ and the power and drop figures, are estimates.
 Closed: the interface and specification, the Murphi models of the move
 ordering, the Python reference model and its cases, the RTL of both levels
 (frozen, Caddo-ACL Specification, section 12.8, whose table lists every
-later change with its reason; the last is the registered update slot mark
-of commit `8a1ad66`), both testbenches with their workload, mutant and
-coverage checks, the constraints of both modes, the flow of both levels to
-GDS with an ECO stage each, and the hand-off views (`make views` on the
-final databases passes its read-back checks, the top's last on run
-`top_eco_9`). The bank is signed off (SIGNOFF PASS, run `bank_eco_3`, and
-again in `signoff_run_1`). The top of run `top_eco_9` passes every check of
-the sign-off command apart from the drop (run `top_signoff_7`), and flat
-timing, `make scan-shift`, `make check-targets`, `make ir-top` and
-`make ir-sum` pass on it. A clean-clone CI run at commit `82ae95c` passed
-all 12 steps in 19 minutes 2 seconds on an otherwise idle machine, within
-the aim of 20 (20 minutes 18 seconds at commit `704a953`), the top's mutant
-check taking 1,140 s of it on 13 threads; the margin is under a minute.
+later change with its reason), both testbenches with their workload, mutant
+and coverage checks, the constraints of both modes, the flow of both levels
+to GDS with an ECO stage each, one `make signoff` from a clean checkout
+(run `signoff_run_2`), and the hand-off views (`make views` passes every
+check on that run's databases, in the same clean clone). The bank is signed off
+(SIGNOFF PASS, also with `signoff run --release`). The grid note, the
+integration notes and the specification's budget, power and size tables give
+the figures of these databases. A clean-clone CI run at commit `82ae95c`
+passed all 12 steps in 19 minutes 2 seconds on an otherwise idle machine,
+the top's mutant check taking 1,140 s of it on 13 threads; at commit
+`1bf8d36`, with the new bench step, 13 of 13 passed, niced beside the top's
+ECO stage, so its time (46 minutes) says nothing of the idle figure.
 
-How that top closed (records [`top_cts_4`](runs/top_cts_4.rst),
-[`top_final_7`](runs/top_final_7.rst), [`top_eco_9`](runs/top_eco_9.rst)
-and [`flat_timing_7`](runs/flat_timing_7.rst)):
+Open, and not signed off:
 
-- The reset fan-out miss of runs `signoff_run_1` and `top_final_6`
-  (-13.4 ps and -121.7 ps) came from `update_slot = core_rst_n &
-  !lookup_slot`, which put the reset synchronizer output at the head of
-  eleven cells of control logic. `update_slot` is now a register loaded one
-  cycle ahead (commit `8a1ad66`); it differs only in the first cycle of a
-  core reset that falls on an update slot, which the specification's and the
-  interface's reset sections now state. Bench, coverage, mutants and the
-  four-state check pass on it.
-- On that netlist placement put bank 7's last entry read delay flop at the
-  spine centre (-326 ps after the clock tree, run `top_cts_4`). The read
-  delay flops now stand beside each bank's pins (commit `09e2815`).
-- Routed with no violation in 53 minutes (1 hour 46 minutes in
-  `top_final_6`), the top started its ECO stage at -25.5 ps (total -134 ps)
-  instead of -121.7 ps (total -43,059 ps). Two passes (the clock step in the
-  first only, commit `a7dfa76`) ended at -4.5 ps on the flow's key input
-  budget, whose reference register sits on the clock gates' tree; the
-  sign-off run, with its own reference register, reads +10.5 ps.
-
-Open, and not signed off (each miss stands in `signoff/pending` with its
-figure):
-
-- `make signoff` from a clean checkout has not run on the current sources.
-  Its last run (`signoff_run_1`, commit `74e82d8`,
-  [record](runs/signoff_run_1.rst)) took about six and a half hours and was
-  stopped before the top's sign-off. The top's flow and ECO stage of runs
-  `top_final_7` and `top_eco_9` took about 3 hours from placement on 12 to
-  14 threads, against about 4 hours in `signoff_run_1`, but the whole
-  target has not been timed again. Release 1.0 has not been made.
-- Drop at the top: the sign-off analysis of signoff 1.6d still draws each
-  bank's power from one node at the bank's centre, and reads 4.92% and
-  5.08% there (pending row starting with 'tool:'; tried again on runs
-  `top_eco_4`, `top_eco_6`, `top_eco_7`, `signoff_run_1` and `top_eco_9`).
-  `make ir-top`, which spreads each bank's current over its straps as the
-  bank's own analysis draws it, stands in and passes. The top is therefore
-  not signed off.
+- Drop at the top: the sign-off analysis of signoff 1.6d draws each bank's
+  power from one node at the bank's centre, and reads 4.92% and 5.08% there
+  (pending row starting with 'tool:'; tried again on runs `top_eco_4`,
+  `top_eco_6`, `top_eco_7`, `signoff_run_1`, `top_eco_9` and in
+  `signoff_run_2`). `make ir-top`, which spreads each bank's current over its
+  straps as the bank's own analysis draws it, stands in and passes. The top
+  is therefore not signed off, and its release run does not pass.
 - The flow times the key inputs from the register nearest the mean clock
-  arrival, as sign-off does, but the two pick different registers. On
-  `top_eco_9` the flow's register hangs behind the command unit's clock
-  gate, whose tree shares only the clock input with the register tree, so
-  the flow sees about 113 ps of clock OCV without reconvergence credit and
-  loads the key inputs with hold buffers. The clock gates' tree itself
-  still branches off at the root (about 100 ps of OCV to the registers that
-  it clocks); it has not been changed.
-- The grid note and the integration notes give the figures of earlier
-  runs (the top's drop of `top_eco_4`, its clock arrivals and budgets of
-  earlier flat timing runs), not restated from `top_eco_9`; only the
-  read-back of the views names it. The specification's bank port budgets (section 12.4.1)
-  still carry the figures of run `flat_timing_3`, and its clock OCV figures
-  (section 12.4) those of run `flat_timing_6`;
-  `scripts/port_budget_tables.py` prints both tables from a flat timing run.
+  arrival, as sign-off does, but the two pick different registers. The
+  flow's register hangs behind the command unit's clock gate, whose tree
+  shares only the clock input with the register tree, so the flow sees about
+  113 ps of clock OCV without reconvergence credit and loads the key inputs
+  with hold buffers (the flow's ECO stage ends at -4.5 ps where sign-off
+  reads +10.5 ps). The clock gates' tree itself still branches off at the
+  root (about 100 ps of OCV to the registers that it clocks); it has not
+  been changed.
 - The bank's drop on VSS rose from 0.52% to 0.79% against its 0.8% after
   the ECO stage, at a hold buffer of the logic strip that was there before
   it. The cause of the rise was not found.
-- No bench run checks what the control logic does in the first cycle of a
-  core reset that falls on an update slot (the registered update slot mark
-  lets it take that slot). The bench passes on it, but no run singles that
-  case out.
-- The full-table run of the top bench (about 4.5 million cycles) is outside
-  the sign-off run list because of its length and passes through
-  `make sim-full`.
+- The sign-off bench holds at most twelve runs in 40 s, so two top bench
+  runs stand outside it: the full-table run (`make sim-full`, about 4.5
+  million cycles) and the core resets whose first cycle falls on each frame
+  phase around an update slot (`make sim-slot-reset`, also a CI step). The
+  second fails on an RTL copy whose frame counter and update slot mark run
+  on through the core reset, a fault that all twelve sign-off runs pass, so
+  the sign-off mutant check, which repeats only those twelve runs, does not
+  see that class of fault.
+- The CI aim of 20 minutes is met with under a minute to spare on an idle
+  machine (commit `82ae95c`); with the new bench step (about 2 minutes on
+  the two cores beside the mutant check) it has not been timed on an idle
+  machine.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model tests, case check, four-state check, bench, mutant and coverage checks of both levels, the bank flow through placement with its checks, early sign-off of both levels |
-| `make signoff` | rebuilds both levels to GDS with their ECO stages and the bank's views, runs `signoff` on each level and the checks below; about six and a half hours on run `signoff_run_1`, with the top's flow beside the bank's ECO stage and sign-off |
+| `bash .ci/run` | the test command: model tests, case check, four-state check, the top bench's update slot reset run, bench, mutant and coverage checks of both levels, the bank flow through placement with its checks, early sign-off of both levels |
+| `make signoff` | rebuilds both levels to GDS with their ECO stages and the bank's views, runs `signoff` on each level and the checks below; 4 hours 40 minutes on run `signoff_run_2`, with the top's flow beside the bank's ECO stage and sign-off |
 | `make model` | the Murphi models of the move ordering (needs the `rumur` package) |
-| `make sim-full` | the full-table run of the top testbench, outside the sign-off list |
+| `make sim-full`, `make sim-slot-reset` | the top bench's full-table run and its core resets around an update slot, outside the sign-off bench |
 | `make acl_bank-final`, `make acl_top-final` | the flow of a level to GDS (other stages: `-synth`, `-floorplan`, `-place`, `-cts`, `-grt`, `-route`) |
 | `make acl_bank-views VIEW_SOURCE=6_final` | the bank's LEF and its Liberty view at each corner, each corner in a session of its own |
 | `make acl_bank-eco`, `make acl_top-eco` | the ECO stage on the routed level in the variant `eco`: the bank's port register clocks centred on the mean (bank only), slew, setup and hold repair, the touched nets routed again in rounds, then fill, reports and GDS; a pass that leaves a miss hands its result to a second one at the top (one pass at the bank), and the stage stops when the result is worse than its input |
