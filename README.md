@@ -95,11 +95,11 @@ to GDS with an ECO stage each, one `make signoff` from a clean checkout
 check on that run's databases, in the same clean clone). The bank is signed off
 (SIGNOFF PASS, also with `signoff run --release`). The grid note, the
 integration notes and the specification's budget, power and size tables give
-the figures of these databases. A clean-clone CI run at commit `82ae95c`
-passed all 12 steps in 19 minutes 2 seconds on an otherwise idle machine,
-the top's mutant check taking 1,140 s of it on 13 threads; at commit
-`1bf8d36`, with the new bench step, 13 of 13 passed, niced beside the top's
-ECO stage, so its time (46 minutes) says nothing of the idle figure.
+the figures of these databases. A clean-clone CI run at commit `2fa9048`
+passed all 13 steps in 19 minutes 32 seconds on an otherwise idle machine,
+within the aim of 20, the top's mutant check taking 1,170 s of it on 13
+threads (19 minutes 2 seconds for 12 steps at commit `82ae95c`, before the
+update slot reset run joined).
 
 Open, and not signed off:
 
@@ -130,10 +130,8 @@ Open, and not signed off:
   on through the core reset, a fault that all twelve sign-off runs pass, so
   the sign-off mutant check, which repeats only those twelve runs, does not
   see that class of fault.
-- The CI aim of 20 minutes is met with under a minute to spare on an idle
-  machine (commit `82ae95c`); with the new bench step (about 2 minutes on
-  the two cores beside the mutant check) it has not been timed on an idle
-  machine.
+- The CI aim of 20 minutes is met with 28 seconds to spare on an idle
+  machine (commit `2fa9048`); the top's mutant check sets the total.
 
 ## Using the repository
 
