@@ -252,15 +252,16 @@ module acl_cmd_unit
       count <= count + 8'd1;
   end
 
-  // A command rejected with BUSY in the cycle in which the running one
-  // completes is taken as the earlier of the two, so RESULT shows DONE.
+  // RESULT is the outcome of the last command taken. A BUSY rejection stays
+  // until the next command is taken, so the running command's completion,
+  // in the same cycle or later, loads DONE only over RUNNING.
   always_ff @(posedge clk) begin
     if (!core_rst_n)
       result <= RESULT_RESET;
-    else if (completed)
-      result <= RESULT_DONE;
     else if (reject_busy)
       result <= RESULT_BUSY;
+    else if (completed && result != RESULT_BUSY)
+      result <= RESULT_DONE;
     else if (rejected && opcode == OPCODE_NONE)
       result <= RESULT_OPCODE;
     else if (rejected && opcode == OPCODE_INSERT)

@@ -205,7 +205,7 @@ module acl_reg_port
   // second was loaded after the first was copied, so it shows the command.
   // cmd_req stays high until then: a snapshot with RESULT RESET, or cmd_ack
   // falling, means that a core reset cleared the command, and the core takes
-  // it again after the reset.
+  // it again after the reset, as it does a command relaunched below.
   always_ff @(posedge reg_clk) begin
     if (!reset_n)
       fresh <= 1'b0;
@@ -218,8 +218,13 @@ module acl_reg_port
   // acknowledge never rests on a status that the reset has already cleared.
   assign command_done = state == WAIT_STATUS & cmd_ack_sync & fresh & mirror.result != RESULT_RESET & seen & core_reset_n;
 
+  // The command state is also cleared while the core reset is seen here, so
+  // that the core, which may leave its reset before this port's reset acts,
+  // never takes a request that no COMMAND write raised. A COMMAND write held
+  // through a core reset is not acknowledged, so it is decoded again and
+  // launched once the core reset is over.
   always_ff @(posedge reg_clk) begin
-    if (!reset_n) begin
+    if (!reset_n || !core_reset_n) begin
       state   <= IDLE;
       cmd_req <= 1'b0;
       seen    <= 1'b0;
