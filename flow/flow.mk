@@ -111,9 +111,10 @@ acl_bank-eco:
 # ----------------------------------------------------------------------------
 
 # Holds the placed bank and its settings to the floorplan and scan targets.
-# CHECK_DB names another database, and CHECK_STITCHED=1 fails unstitched scan.
+# CHECK_DB names another database, and CHECK_STITCHED=0 skips the chain
+# trace of a database from before stitching.
 CHECK_DB       ?= build/acl_bank/results/3_place.odb
-CHECK_STITCHED ?= 0
+CHECK_STITCHED ?= 1
 
 .PHONY: acl_bank-check-floorplan
 acl_bank-check-floorplan:
