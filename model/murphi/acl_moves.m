@@ -658,7 +658,8 @@ rule "register side acknowledges COMMAND"
 ==>
 begin
   assert status_copy.count = expect_count "STATUS does not show the command at its acknowledge";
-  assert status_copy.result = expect_result | status_copy.result = RESULT_DONE
+  assert status_copy.result = expect_result
+    | (expect_result = RESULT_RUNNING & status_copy.result = RESULT_DONE)
     "STATUS shows another outcome at the acknowledge";
   access := ACCESS_IDLE;
   snapshots := 0;
@@ -738,7 +739,9 @@ rule "core completes command"
 begin
   core_busy := false;
   status.active := false;
-  status.result := RESULT_DONE;
+  if status.result = RESULT_RUNNING then
+    status.result := RESULT_DONE;
+  end;
 end;
 
 rule "core lowers acknowledge"
