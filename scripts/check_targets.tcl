@@ -47,7 +47,7 @@ if {$step eq "layout"} {
   note [stamp $database]
 
   # Cells by kind, in um2
-  set count [dict create logic 0 slvt 0 tap 0 physical 0 macro 0]
+  set count [dict create logic 0 slvt 0 hold 0 tap 0 physical 0 macro 0]
   set area  [dict create logic 0.0 tap 0.0 macro 0.0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -70,6 +70,9 @@ if {$step eq "layout"} {
       if {$flavour eq "SL"} {
         dict incr count slvt
       }
+      if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        dict incr count hold
+      }
     } else {
       stop "[$inst getName] is a $type cell, which this check does not count"
     }
@@ -80,6 +83,8 @@ if {$step eq "layout"} {
 
   # SLVT share of the standard cells, without taps, fillers and decaps
   set logic [dict get $count logic]
+  note [format "Placed cells    %d standard cells, %d of them hold buffers, and %d macros" \
+    $logic [dict get $count hold] [dict get $count macro]]
   set slvt [dict get $count slvt]
   set share [expr {100.0 * $slvt / $logic}]
   set share_with_taps [expr {100.0 * $slvt / ($logic + [dict get $count tap])}]
