@@ -271,8 +271,9 @@ reason why there is none. The top testbench runs are those of
        ``rp_ack`` for a ``COMMAND`` write while that synchronizer shows the
        core in reset. The command unit enters reset 40 cycles after the
        lookup pipeline, so every acknowledge comes before it loses the status
-       behind it, and a write not yet acknowledged sees ``cmd_ack`` fall and
-       is taken again after the reset (Caddo-ACL Specification, sections 4.4
+       behind it. A write not yet acknowledged is dropped from ``cmd_req``
+       while that synchronizer shows the core reset, or sees ``cmd_ack``
+       fall, and is taken again after the reset (Caddo-ACL Specification, sections 4.4
        and 6.2, Caddo-ACL Interface, section 6).
      - top ``+test=resets_min`` and ``+test=core_reset``, and
        ``+test=command_reset`` alone. ``rst_n`` falls for the minimum length

@@ -83,7 +83,9 @@ Interface, section 2. The east edge has no pin.
 --------------------
 
 The block has two clocks, which are asynchronous to each other. Both must
-run while either reset is low.
+run while either reset is low. The block's figures hold for ``clk`` at
+1.0 GHz and ``reg_clk`` at 100 MHz, each within 1%, in any phase (Caddo-ACL
+Interface, section 6).
 
 ===========  ===========  ========  ========  ==================================
 Clock        Pin          func      shift     Domain
@@ -209,15 +211,16 @@ below.
 =============  ====================  =============================================
 Reset          Minimum low time      Set by
 =============  ====================  =============================================
-``rst_n``      64 ``clk`` cycles     the command crossing to the register port,
-                                     with margin (Caddo-ACL Specification,
-                                     section 6.3)
+``rst_n``      64 ``clk`` cycles     the status crossing to the register port,
+                                     with 2 cycles of margin (Caddo-ACL
+                                     Specification, section 6.3)
 ``reg_rst_n``  4 ``reg_clk`` cycles  the register side's command state, doubled
 =============  ====================  =============================================
 
-The two resets may overlap in any way. While ``rst_n`` is low no key is
-taken and no result leaves, and the table is emptied. While ``reg_rst_n`` is
-low no register access is acknowledged, and a running command completes.
+The two resets may overlap in any way, and either may come first. While
+``rst_n`` is low no key is taken and no result leaves, and the table is
+emptied. While the register port is in reset no register access is
+acknowledged, and a running command completes.
 
 6. Register port
 ================

@@ -71,8 +71,8 @@ A key is taken at a rising edge of ``clk`` at which ``key_valid`` and
 numbered 0. ``key_valid`` may be high while ``key_ready`` is low, and the key
 is then not taken. ``key_ready`` does not depend on ``key_valid``.
 
-``key_ready`` is low while the core is in reset (section 6). After the core
-reset ends it rises within 8 cycles, and from then on it is low in exactly one
+``key_ready`` is low while the core is in reset (section 6). It rises within
+8 cycles after ``rst_n`` rises, and from then on it is low in exactly one
 cycle of every eight, whether or not an update is pending. If ``key_ready`` is
 low in cycle ``n``, it is high in cycles ``n+1`` to ``n+7`` and low again in
 cycle ``n+8``. The block therefore takes at most seven keys in eight cycles,
@@ -138,8 +138,9 @@ The register port uses a four-phase handshake on ``reg_clk``. The inputs
 2. The block performs the access and raises ``rp_ack``. For a read,
    ``rp_rdata`` holds the value while ``rp_ack`` is high.
 3. The driver lowers ``rp_req``.
-4. The block lowers ``rp_ack``. The driver may raise ``rp_req`` for the next
-   access in the cycle after it has seen ``rp_ack`` low.
+4. The block lowers ``rp_ack`` at the first rising edge of ``reg_clk`` at
+   which it samples ``rp_req`` low. The driver may raise ``rp_req`` for the
+   next access in the cycle after it has seen ``rp_ack`` low.
 
 ``rp_rdata`` is 0 whenever ``rp_ack`` is low, and after a write. A plain
 register access is acknowledged in the cycle after ``rp_req`` is first seen
@@ -194,7 +195,7 @@ Bits     Field            Meaning
 Value  Name          Meaning
 =====  ============  ==================================================================
 0      ``NONE``      no status has arrived since the register port reset
-1      ``DONE``      the last accepted command has completed
+1      ``DONE``      the last command was accepted and has completed
 2      ``BUSY``      the last command was rejected because a command was running
 3      ``FULL``      the last ``INSERT`` was rejected because no slot is free
 4      ``EMPTY``     the last ``DELETE`` or ``READ`` named a slot that holds no rule
@@ -205,8 +206,10 @@ Value  Name          Meaning
 
 A rejected command changes nothing but ``RESULT`` and ``COUNT``. In
 particular a command rejected with ``BUSY`` leaves the running command, its
-``INDEX`` and ``ACTIVE`` unchanged, and when the running command completes
-``RESULT`` becomes ``DONE``.
+``INDEX`` and ``ACTIVE`` unchanged. ``BUSY`` stays in ``RESULT`` until the next
+command is taken, so when the running command completes, in the cycle of the
+rejection or later, its completion shows in ``ACTIVE`` alone (and in
+``ENTRY`` for a ``READ``).
 
 ``ENTRY`` holds the rule in the slot named by the last completed ``READ``:
 [15:0] action, [23:16] rule tag, [29:24] priority level, [31] 1 for a rule.
@@ -224,14 +227,19 @@ accepted, and an accepted command runs to completion while lookups go on.
 
 The commands are listed in the following table.
 
-=============  =====================================================  ====================
-Command        Effect                                                 Typical duration
-=============  =====================================================  ====================
-``INSERT``     writes the rule of ``VALUE``, ``MASK`` and ``RULE``    (n + 1) x 4,110
-               into a slot of its level after n moves (section 5.2)   cycles
+=============  =====================================================  =================================
+Command        Effect                                                 Duration
+=============  =====================================================  =================================
+``INSERT``     writes the rule of ``VALUE``, ``MASK`` and ``RULE``    typically (n + 1) x 4,110 cycles,
+               into a slot of its level after n moves (section 5.2)   at most (n + 1) x 4,104 + 440
+                                                                      cycles
 ``DELETE``     removes the rule in slot ``SLOT``                      under 30 cycles
 ``READ``       copies the rule in slot ``SLOT`` into ``ENTRY``        under 30 cycles
-=============  =====================================================  ====================
+=============  =====================================================  =================================
+
+The maximum of an ``INSERT`` counts from the rise of ``rp_req`` for its
+``COMMAND`` write to its completion, and holds for any contents of the table
+(Caddo-ACL Specification, section 4.7).
 
 ``INSERT`` is rejected with ``FULL`` when all 1,024 slots hold rules.
 ``DELETE`` and ``READ`` are rejected with ``EMPTY`` when ``SLOT`` names a free
@@ -244,10 +252,13 @@ inserted several times, and each takes a slot of its own.
 
 A write to ``COMMAND`` is acknowledged on ``rp_ack`` only after ``STATUS``
 shows the outcome of that command: ``COUNT`` has advanced by one, and
-``RESULT`` and ``ACTIVE`` are those of the command. A read of ``STATUS`` after
-that acknowledge therefore never shows an earlier command's outcome. When an
-accepted command completes, ``ACTIVE`` falls and ``RESULT`` becomes ``DONE``
-within 40 ``reg_clk`` cycles.
+``RESULT`` and ``ACTIVE`` are those of the command (a ``DELETE`` or ``READ``
+may already show ``DONE`` with ``ACTIVE`` 0). After a ``BUSY`` rejection
+``ACTIVE`` is that of the running command, which may have completed
+meanwhile. A read of ``STATUS`` after that acknowledge therefore never shows
+an earlier command's outcome. When an accepted command completes,
+``STATUS`` shows ``ACTIVE`` 0 within 40 ``reg_clk`` cycles, with ``RESULT``
+``DONE`` unless another command has been taken since it was accepted.
 
 5. Rule placement
 =================
@@ -261,6 +272,11 @@ core reset the table is empty and ``B[p] = 128 x floor(p / 8)``, so the 128
 slots of bank ``j`` belong to level ``8j + 7`` and the other levels own empty
 ranges at the start of each bank. A range can be empty, and ranges change only
 when an insert needs a slot outside its own level (section 5.2).
+
+With ``RULES_PER_BANK`` = 64 the table holds 512 rules. After a core reset
+``B[p] = 64 x floor(p / 8)``, and ``B[64] = 512``. ``INSERT`` is rejected with
+``FULL`` when 512 slots hold rules, slots 512 to 1,023 are beyond the table and
+give ``EMPTY``, and every port and register field keeps its width.
 
 5.2 Insert
 ----------
@@ -323,9 +339,11 @@ finds its entry word intact.
 6. Clocks and resets
 ====================
 
-``clk`` and ``reg_clk`` are asynchronous to each other. Both must run while
-either reset is asserted. Each reset is synchronized inside the block, in
-both directions of its edge, and has the minimum length given below.
+``clk`` and ``reg_clk`` are asynchronous to each other. The figures of this
+document hold for ``clk`` at 1.0 GHz and ``reg_clk`` at 100 MHz, each within
+1%, in any phase. Both clocks must run while either reset is asserted. Each
+reset is synchronized inside the block, in both directions of its edge, and
+has the minimum length given below.
 
 =============  ====================  =======================================================
 Reset          Minimum low time      Effect
@@ -339,7 +357,13 @@ Reset          Minimum low time      Effect
 ``reg_rst_n``  4 ``reg_clk`` cycles  ``rp_ack`` is low, ``STATUS`` (apart from
                                      ``INTERRUPTED``) and ``ENTRY`` read 0 until the core
                                      reports a state from after the reset ends, staging
-                                     registers are kept
+                                     registers are kept. ``STATUS`` leaves ``NONE``
+                                     within 30 ``reg_clk`` cycles after both resets have
+                                     ended. The reset clears ``INTERRUPTED``, and the
+                                     acknowledge of a cut access sets it. A ``STATUS`` or
+                                     ``ENTRY`` read acknowledged before the port is in
+                                     reset returns either the state from before the
+                                     reset or 0.
 =============  ====================  =======================================================
 
 Each reset input passes through a two-flop synchronizer in its own domain, so
@@ -349,12 +373,13 @@ cycles after ``rst_n`` rises, and enters it more than 42 and up to 43 cycles
 after ``rst_n`` falls, so that a ``COMMAND`` acknowledge never rests on a state
 that the reset has cleared. It reports the reset only once it has left it, so
 ``STATUS`` shows the ``RESULT`` ``RESET`` of a core reset no earlier than the
-fourth rising edge of ``reg_clk`` after ``rst_n`` rises. "In reset" below means
-the synchronized state. ``key_ready`` falls in the first cycle in which the
-core is in reset. The command logic still takes an update slot that falls in
-that cycle, so a command whose last slot it is can complete and be shown in
-``STATUS`` until the reset is reported, and the reset then clears it with the
-table. The registered outputs (``res_*``, ``rp_ack``, ``rp_rdata``)
+fourth rising edge of ``reg_clk`` after ``rst_n`` rises, and within 30
+``reg_clk`` cycles, unless the register port is reset meanwhile. "In reset"
+below means the synchronized state. ``key_ready`` falls in the first cycle in
+which the core is in reset. The command logic still takes an update slot that
+falls in that cycle, so a command whose last slot it is can complete and be
+shown in ``STATUS`` until the reset is reported, and the reset then clears it
+with the table. The registered outputs (``res_*``, ``rp_ack``, ``rp_rdata``)
 follow the reset one cycle later, so a result can still leave in that cycle,
 and an ``rp_ack`` that is high stays high for it. Their effects on the lookup
 and register ports are given here.
@@ -374,18 +399,28 @@ and register ports are given here.
   acknowledged clears that command with the table. The write to ``COMMAND``
   is then taken again after the reset, so it runs once against the empty
   table.
-- While ``reg_rst_n`` is low no access is acknowledged. A core command that is
-  running goes on and completes, and ``STATUS`` shows it once the register
-  port is out of reset.
+- While the register port sees the core in reset, from the third rising edge
+  of ``reg_clk`` after ``rst_n`` falls until up to 3 edges after it rises, it
+  passes no command to the core. A ``COMMAND`` write held in that time is
+  passed to the core once the port sees the reset end. The core therefore
+  takes only commands written to ``COMMAND``, from any state at power-up and
+  whichever reset comes first.
+- While the register port is in reset no access is acknowledged. A core
+  command that is running goes on and completes, and ``STATUS`` shows it once
+  the register port is out of reset.
 - If ``rp_req`` is high in the first cycle of a register port reset and stays
-  high to its end, that access is acknowledged without any effect: a write
-  changes nothing and a read returns 0. ``STATUS.INTERRUPTED`` is then set. An
-  access raised later, during the reset or after it, is performed normally
-  once the port is out of reset. A ``COMMAND`` write
-  that the reset cut short may or may not have been taken by the core, and the
-  first ``STATUS`` with a ``RESULT`` other than ``NONE`` tells which by its
-  ``COUNT``.
-- The two resets may overlap in any way.
+  high to its end, that access is acknowledged without any effect, also during
+  a core reset: a write changes nothing and a read returns 0.
+  ``STATUS.INTERRUPTED`` is then set. An access raised later, during the reset
+  or after it, is performed normally once the port is out of reset. A
+  ``COMMAND`` write that the reset cut short may or may not have been taken by
+  the core, and the first ``STATUS`` with a ``RESULT`` other than ``NONE``
+  tells which by its ``COUNT``.
+- An access whose ``rp_req`` falls during a register port reset before it is
+  acknowledged has no effect, except that a ``COMMAND`` write may or may not
+  have been taken, which ``COUNT`` tells as for a cut one.
+- The two resets may overlap in any way, and either may be asserted or
+  released first.
 
 7. Bank partition ports
 =======================

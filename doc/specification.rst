@@ -342,8 +342,8 @@ command when only one domain is reset (Caddo-ACL Design Review, R1).
   ``cmd_req`` is high, ``cmd_ack`` is low, the core is out of reset and no
   command is being checked. It raises ``cmd_ack`` at the same edge and, unless
   the command is rejected with ``BUSY``, loads the command register.
-  ``cmd_req`` stays high until ``rp_ack`` rises, and the core lowers
-  ``cmd_ack`` when it sees ``cmd_req`` low.
+  ``cmd_req`` stays high until ``rp_ack`` rises or the register side sees a
+  core reset, and the core lowers ``cmd_ack`` when it sees ``cmd_req`` low.
 - Status crossing. The core sends its status continuously, not only when it
   changes. Whenever ``sts_req`` and the synchronized ``sts_ack`` are both low,
   and no command is being checked, it loads ``RESULT``, ``ACTIVE``, ``COUNT``,
@@ -359,10 +359,9 @@ copies. The first of the two may have been loaded before the core took the
 command. The second was loaded after the first was copied, and the core loads
 no snapshot between taking a command and deciding its outcome, so the second
 shows the command (Caddo-ACL Interface, section 4.4). A snapshot that shows
-``RESULT`` = ``RESET`` is not counted and starts the count again, and if
-``cmd_ack`` falls while ``cmd_req`` is high, the register side waits for it to
-rise again. Either means that a core reset has cleared the command, which the
-core then takes again after its reset, against the empty table.
+``RESULT`` = ``RESET`` was loaded before the core took the command. It is not
+counted and starts the count again, and if ``cmd_ack`` falls while ``cmd_req``
+is high, the register side waits for it to rise again.
 
 Through the crossings alone, the register side would learn of a core reset up
 to 3 ``reg_clk`` cycles late, and could copy a snapshot that left the command
@@ -374,8 +373,20 @@ command unit enters reset later than the lookup pipeline, by more than that
 synchronizer can take (section 6.3), so every acknowledge comes before the
 command unit has lost the status behind it. A write acknowledged after
 ``rst_n`` has fallen was taken before the reset, which then clears it with the
-table. A write not yet acknowledged is held, and ``cmd_ack`` falls when the
-command unit enters reset, so the core takes it again after the reset.
+table. A write not yet acknowledged is held. While the synchronizer shows the
+core in reset, the register side's command state machine, ``cmd_req`` and
+``seen`` are held clear, as in the register port's own reset. Once it shows
+the reset over, the held write is decoded again and launched, so the core
+takes it once, after its reset, against the empty table.
+
+The same clear makes the order of the two resets free. The core takes a
+request whenever the synchronized ``cmd_req`` is high and its own reset is
+over, and the staging words and the opcode register have no reset. At
+power-up the core can leave its reset before the register port's reset has
+acted, and ``cmd_req`` is then already low, because the register side has
+held it low since the third ``reg_clk`` edge after ``rst_n`` fell (section
+6.3). The core therefore takes no command that was not written to
+``COMMAND``.
 
 The registers on both sides of each crossing sit at the west end of the spine,
 next to the register port pins, so that the crossing paths stay within their
@@ -398,12 +409,16 @@ bank holds fewer than 128 rules. An accepted command sets ``RESULT`` to
 ``RUNNING`` and ``ACTIVE`` to 1, and runs (Caddo-ACL Interface, sections 4.2
 to 4.4). A rejected command changes only ``RESULT`` and ``COUNT``.
 
+``RESULT`` holds the outcome of the last command taken. It loads ``BUSY``
+ahead of a completion, and a completion loads ``DONE`` only over ``RUNNING``,
+so ``BUSY`` stays until the next command is taken, also when the rejection
+falls in the cycle in which the running command completes. That completion
+shows in ``ACTIVE`` alone, and in ``ENTRY`` for a ``READ``.
+
 ``RESULT``, ``ACTIVE``, ``COUNT`` and ``INDEX`` change when the check ends,
 after the probe of one slot of the free-slot table for a ``DELETE`` or
 ``READ``, or after the landing search of an ``INSERT``. While a check runs, no
-snapshot is loaded and no request is taken. If a request is rejected with
-``BUSY`` in the cycle in which the running command completes, ``COUNT``
-advances by one and ``RESULT`` shows ``DONE``.
+snapshot is loaded and no request is taken.
 
 - ``DELETE`` loads the clear of its slot into the next update slot, marks the
   slot free in the free-slot table at the same edge and completes. The
@@ -490,6 +505,21 @@ the entry write carries the word of ``RULE``, which the word register takes at
 the update slot of the write. Slot 512 carries only ``up_set``. An
 ``INSERT`` with n moves therefore takes (n + 1) x 513 slots after its search,
 close to the typical duration in the Caddo-ACL Interface, section 4.3.
+
+The longest ``INSERT`` of the Caddo-ACL Interface, section 4.3, counted from
+the rise of ``rp_req``, is the sum of five parts. The request takes up to 3
+``reg_clk`` cycles to raise ``cmd_req`` and 3 cycles to be taken (33 cycles).
+The landing search reads at most 17 words, one a cycle, and the walk starts
+at most 25 cycles after the take. The walk takes 2 cycles a level, and each
+level passed without a move before the first job takes 4 more, up to 63
+levels each (378 cycles), as in an ``INSERT`` at level 0 into a table whose
+slots 0 to 1,022 hold level-0 rules. The sequencer then waits up to 8 cycles
+for the first update slot of its job. Each job takes 513 update slots and the
+next one starts in the following slot, so ``ACTIVE`` falls 4,097 + n x 4,104
+cycles after that first slot. The sum is 33 + 25 + 378 + 8 + 4,097 + n x
+4,104, or (n + 1) x 4,104 + 437 cycles at the nominal rates, and the
+interface gives 440 because the request crossing grows by up to 1 cycle over
+the clock range of the Caddo-ACL Interface, section 6.
 
 The read-modify-write of one row takes two update slots, as the following table
 shows. Cycle t is the cycle in which the row read is presented at the bank
@@ -655,7 +685,8 @@ acknowledged without effect and sets ``STATUS.INTERRUPTED``. The effect of each
 reset alone is given in the Caddo-ACL Interface, section 6.
 
 The register port also holds back the acknowledge of every ``COMMAND`` write
-while its synchronizer of ``rst_n`` shows the core in reset (section 4.4).
+while its synchronizer of ``rst_n`` shows the core in reset, and keeps its
+command state, ``cmd_req`` and ``seen`` clear in that time (section 4.4).
 Other accesses go on as usual, so ``STATUS`` can be read during a core reset.
 
 The enable of a gated register that has a reset includes the reset, because a
@@ -682,28 +713,34 @@ Lookup pipeline   1       the valid flag of each stage is cleared. ``key_ready``
 Control logic     41      the synchronizer output stays low through the 40 stages of
                           the control reset line, and the control logic takes the
                           reset at the next edge, which also clears the tables.
-Command crossing  54      the command unit clears ``cmd_ack`` and ``sts_req`` up to 44
-                          cycles after ``rst_n`` falls, and the register side sees
-                          both low up to 3 ``reg_clk`` cycles (30 cycles) later. Until
-                          then it can still hold a snapshot from before the reset
-                          with the synchronized ``cmd_ack`` high. Its synchronizer of
-                          ``rst_n`` must therefore still show the reset, which it
-                          does for at least 2 ``reg_clk`` cycles (20 cycles) after
-                          ``rst_n`` rises.
-Status crossing   0       nothing. The core loads a new snapshot only when
-                          ``sts_req`` and the synchronized ``sts_ack`` are both low,
-                          however short the reset.
+Command crossing  30      the register side lowers ``cmd_req`` once its synchronizer
+                          of ``rst_n`` shows the reset, up to 3 ``reg_clk`` cycles
+                          (30 cycles) after ``rst_n`` falls, and the core sees it
+                          low 3 cycles later. The command logic can take a request
+                          3 cycles after ``rst_n`` rises at the earliest, and it
+                          finds none from before the reset if the reset lasts
+                          30 + 3 - 3 = 30 cycles.
+Status crossing   62      the command unit clears ``sts_req`` up to 44 cycles after
+                          ``rst_n`` falls. A request that the register side sampled
+                          before then can still be copied up to 2 ``reg_clk``
+                          cycles (20 cycles) later, and the snapshot register must
+                          not change before that copy. The core loads it again 3
+                          cycles after ``rst_n`` rises at the earliest, so the
+                          reset must last longer than 44 + 20 - 3 = 61 cycles.
 ================  ======  ===========================================================
 
-The command crossing sets the length at 54 cycles, and the interface's minimum
-of 64 covers it.
+The status crossing sets the length at 62 cycles, and the interface's minimum
+of 64 covers it with 2 cycles to spare.
 
 The delay of the control reset lies between two bounds. The register side can
 acknowledge a ``COMMAND`` write up to the second rising edge of ``reg_clk``
-after ``rst_n`` falls, and the command unit takes its reset more than 42 cycles after the fall,
-which leaves 12 cycles to spare at 100 MHz. A longer delay would lengthen the
-command crossing row, which has 10 cycles to spare against the minimum of 64.
-Both bounds hold for any ``reg_clk`` period shorter than 14 ns, and in
+after ``rst_n`` falls, and the command unit takes its reset more than 42 cycles
+after the fall, which leaves 12 cycles to spare at 100 MHz. A longer delay
+would lengthen the status crossing row, which has 2 cycles to spare against the
+minimum of 64. In ``clk`` cycles the lower bound needs 3 ``reg_clk`` periods
+below 42, and the upper bound needs 2 ``reg_clk`` periods below 64 - 44 + 3 =
+23, so both hold while the ``reg_clk`` period is shorter than 11.5 ``clk``
+cycles. This covers the clock range of the Caddo-ACL Interface, section 6, and
 ``shift``, where both clocks run at the same rate.
 
 The register port reset must clear the register side's command state,
@@ -807,10 +844,11 @@ the receiving register is its first stage.
 
 Each synchronizer is an ``acl_sync`` of two flops without reset, and its first
 stage (``meta``) feeds only the second (``q``). The opcode and the staging words
-are held unchanged from before ``cmd_req`` rises until it falls with
-``rp_ack``, and the snapshot from the rise of ``sts_req`` until the core sees
-``sts_ack``. Every crossing path, and the path from each reset pin to its
-synchronizer, has ``set_max_delay -ignore_clock_latency`` of 1.0 ns with
+are held unchanged from before ``cmd_req`` rises until it falls, and the
+snapshot from the rise of ``sts_req`` until the core sees ``sts_ack``, or
+through a core reset until the last copy that the register side can still
+make of it (section 6.3). Every crossing path, and the path from each reset pin
+to its synchronizer, has ``set_max_delay -ignore_clock_latency`` of 1.0 ns with
 ``set_false_path -hold``. The bound is one ``clk`` cycle, shorter than the two
 cycles that a request takes through its synchronizer, so the words have
 settled before they are used.
@@ -1555,6 +1593,12 @@ beside it, one cycle ahead (section 4.7)           beside bank 3 through the OR 
 Update slot mark ``update_slot`` from a register   run top_final_6, -121.7 ps at SS from the reset
 loaded one cycle ahead (section 6.2)               synchronizer output through the update slot decode into
                                                    the free-slot table
+``RESULT`` loads ``BUSY`` ahead of a completion,   failing test, top ``+test=busy``, a command rejected
+and a completion loads ``DONE`` only over          with ``BUSY`` read back as ``DONE`` once the running
+``RUNNING`` (section 4.5)                          command completed
+Register side's command state also cleared while   failing test, four-state reset bench, with ``rst_n``
+its synchronizer of ``rst_n`` shows the core       released before the register port reset had acted, the
+reset (section 4.4)                                core took a command that no ``COMMAND`` write had raised
 =================================================  ==========================================================
 
 13. Verification
@@ -1584,7 +1628,8 @@ top        ``+test=cross_bank``       moves across a bank boundary, within a hal
                                       halves
 top        ``+test=overlap``          order within a level, and a moved rule over a slot whose old
                                       column accepted other values
-top        ``+test=busy``             commands written while a chain runs
+top        ``+test=busy``             commands written while a chain runs, and shortly before an
+                                      ``INSERT`` lands, up to its completion cycle
 top        ``+test=full``             the table filled to ``FULL``, then a slot freed and refilled
 top        ``+test=spread``           chains that fill and refill the slots of four banks, one run
                                       for each half
@@ -1672,13 +1717,14 @@ Rules             4 identities, with 3 columns ({0}, {1} and {0, 1})
 verifier with rumur, compiles it with gcc, runs it on 2 threads with deadlock
 detection, and fails on a missing tool or file, a parse error, a failed
 property, a crash or a run longer than 300 s (``MURPHI_LIMIT``). The target is
-not part of CI, and it takes about one minute in all.
+not part of CI, and it takes about one minute in all. Its last run gave the
+counts below.
 
 ================  =========  ===========  ==========
 Model             States     Rules fired  Run time
 ================  =========  ===========  ==========
-``acl_moves``     470,298    1,911,737    38 s
-``acl_lookup``    917,891    1,324,295    15 s
+``acl_moves``     474,568    1,924,055    35 s
+``acl_lookup``    917,891    1,324,295    14 s
 ================  =========  ===========  ==========
 
 The models leave out the following.
@@ -1698,7 +1744,8 @@ The models leave out the following.
   and ``hit_*``, the time of the searches, scan and clock gating.
 - Three points where the RTL differs in form. The models' register side lowers
   ``cmd_req`` when it sees ``cmd_ack``, while the RTL holds it until
-  ``rp_ack`` so that a core reset shows as a falling ``cmd_ack``. The models'
+  ``rp_ack``, or until it sees a core reset, so that a core reset shows as a
+  falling ``cmd_ack`` or clears the request, which is then raised again. The models'
   core takes a command and decides it in one step, while the RTL loads no
   snapshot during the check, which keeps the second snapshot after the take
   showing the outcome. The RTL changes the boundary of a level passed without
