@@ -24,7 +24,8 @@ was stopped as not converging. Run signoff_run_2 is make signoff from a clean cl
 86bc0a6, the design of release 1.0, through every step; its databases equal
 those of runs bank_eco_3 and top_eco_9. Runs bank_release_1 and
 top_release_1 are ``signoff run --release`` on its databases: the bank
-passes, the top fails on the drop row alone.
+passes, the top fails on the drop row alone. Run signoff_run_3 repeats the
+steps of make signoff on the repaired command logic in the working checkout.
 
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========
 Run             Level      Stage reached   WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC count   Area (um2)
@@ -85,4 +86,6 @@ signoff_run_2   acl_bank   sign-off        +24.8      0           +6.4       0  
 signoff_run_2   acl_top    sign-off        +10.5      0           +9.9       0         0           4,099
 bank_release_1  acl_bank   release         +24.8      0           +6.4       0         0           4,857
 top_release_1   acl_top    release         +10.5      0           +9.9       0         0           4,099
+signoff_run_3   acl_bank   sign-off        +24.8      0           +6.4       0         0           4,857
+signoff_run_3   acl_top    sign-off        -6.1       -6.1        +7.4       0         0           4,058
 ==============  =========  ==============  =========  ==========  =========  ========  ==========  ===========

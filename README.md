@@ -11,57 +11,60 @@ seven lookups in eight cycles with a latency of ten cycles.
 
 ![Routed top level](runs/acl_top_routed.png)
 
-The routed top of release 1.0 (run `signoff_run_2`, 1,580 x 308 um): two
-rows of four hardened banks along the spine, the top's cells and wiring in
-the spine, the key pins over the north row at the centre and the result pins
-on the south edge. The routed bank (380 x 135 um) is in
+The routed top of run `signoff_run_3` (1,580 x 308 um): two rows of four
+hardened banks along the spine, the top's cells and wiring in the spine,
+the key pins over the north row at the centre and the result pins on the
+south edge. The routed bank (380 x 135 um) is in
 [runs/acl_bank_routed.png](runs/acl_bank_routed.png), with its sixteen
 chunk SRAMs in eight facing pairs, the logic strip and the entry SRAM to the
 north, and the row-bit wiring on M6 over the macros. Both pictures are the
 flow's own final routing views, scaled by `make pictures`, and the drop
 maps of the flow's own analysis stand beside them.
 
-## Release 1.0
+## Current design
 
-Release 1.0 is the design of commit `86bc0a6`. One `make signoff` from a
-clean checkout of that commit (run `signoff_run_2`,
-[record](runs/signoff_run_2.rst)) built both levels from the sources to GDS
-with their ECO stages in 4 hours 40 minutes on this machine's 15 cores, ran
-the sign-off command on each level and the project's own checks, and gave
-the figures below. The commits after `86bc0a6` change documents, run records
-and the wording of the pending drop row, and add one top bench run outside
-the sign-off bench with its make target and CI step (`make sim-slot-reset`).
-The RTL, constraints, flow, sign-off configurations and the scripts of the
-flow and the checks are those of `86bc0a6`, apart from the script of the
-bench runs outside sign-off (`scripts/sim_extra.sh`, renamed and given a
-test name).
+The design is that of commit `7436f58`, whose command unit keeps a `BUSY`
+rejection in `STATUS` and whose register port clears its command state
+while it sees a core reset. Run `signoff_run_3`
+([record](runs/signoff_run_3.rst)) ran the steps of `make signoff` on it:
+both levels from the sources to GDS with their ECO stages, the sign-off
+command on each level and the project's own checks. The later commits
+change the benches, the Murphi model, the documents, the count that
+`make check-targets` prints and the default of the bank's floorplan check,
+none of which the flow reads.
 
-| Level | `make signoff` (run `signoff_run_2`) | `signoff run --release` |
-|---|---|---|
-| `acl_bank` | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 passed (the record check included, [excerpt](runs/bank_release_1.txt)) |
-| `acl_top` | SIGNOFF OPEN, 29 checks passed, the drop open under its 'tool:' row | SIGNOFF FAIL, 30 passed, the drop failed, since no row may stay open ([excerpt](runs/top_release_1.txt)) |
+| Level | Run `signoff_run_3` |
+|---|---|
+| `acl_bank` | SIGNOFF PASS, 28 checks passed ([excerpt](runs/bank_signoff_5.txt), the same figures) |
+| `acl_top` | SIGNOFF FAIL, 28 checks passed, setup at SS missed by 6.1 ps at one endpoint, the drop open under its 'tool:' row |
 
-The bank is signed off. The top is not: the sign-off command's drop
-analysis draws each bank's power from one node and reads 4.92% and 5.08%
-there, which stands open in `signoff/pending` as a fault of the command's
-model (the row starting with 'tool:'), and the release bars allow nothing
-open. `make ir-top`, which spreads each bank's current over its straps,
-stands in and reads 1.06% and 1.02% against 1.6%. `make flat-timing`,
-`make check-targets`, `make scan-shift`, `make ir-top` and `make ir-sum`
-pass in the same run. The bank and the top came out of the run equal, figure
-for figure, to runs `bank_eco_3` and `top_eco_9`, which were built stage by
-stage before it, so the records of those runs describe these databases.
-All runs are recorded in [runs/](runs/runs.rst).
+The bank is signed off; its sources and layout are those of release 1.0.
+The top is not signed off. Its setup at SS misses by 6.1 ps at one endpoint (`u_update.up_set_index[54]`, from `u_key_pipe.op[5]`), which the ECO stage's two passes left and a third pass made worse (-6.7 ps); it stands in `signoff/pending` with its figure. Hold passes (+7.4 ps), and so do `make ir-top` (1.06% and 1.02%), `make ir-sum`, `make check-targets` and `make scan-shift`. The command's drop analysis draws
+each bank's power from one node and reads 4.92% and 5.08% there, which
+stands open in `signoff/pending` as a fault of the command's model (the row
+starting with 'tool:'); `make ir-top`, which spreads each bank's current
+over its straps, stands in. No `signoff run --release` and no `make views`
+ran on this layout. All runs are recorded in [runs/](runs/runs.rst).
+
+Release 1.0 (commit `86bc0a6`, run `signoff_run_2`,
+[record](runs/signoff_run_2.rst)) had the bank signed off and the top signed
+off in every check but the drop row. Its command unit read a command
+rejected with `BUSY` back as `DONE`, and its core could take a command that
+no write had raised when `rst_n` was released before the register port's
+reset had acted, so it is superseded by the current design.
 
 ## Targets and results
 
 The following table gives each target against the figures of run
-`signoff_run_2`.
+`signoff_run_3`, where it measured them: both levels' sign-off setup, hold,
+power, drop and cell counts. The flat timing, the skew and slew rows and the
+top's hold at TT and SS are those of release 1.0 (run `signoff_run_2`) and
+were not read again on the current top.
 
 | Target (the specification's limit) | Measured |
 |---|---|
 | Core clock 1.0 GHz at SS, bank | setup +24.8 ps at SS; hold +6.4 ps at FF, +22.3 ps at TT, +38.1 ps at SS, both modes ([excerpt](runs/bank_signoff_5.txt)) |
-| Core clock 1.0 GHz at SS, top | setup +10.5 ps at SS; hold +9.9 ps at FF, +14.1 ps at TT, +19.3 ps at SS, both modes ([excerpt](runs/top_signoff_8.txt)) |
+| Core clock 1.0 GHz at SS, top | setup -6.1 ps at SS (missed, one endpoint, run `signoff_run_3`); hold +7.4 ps, both modes |
 | Core clock across the hierarchy (flat) | passes at SS and FF in both modes: setup +10.5 ps (the top's key input), +47.6 ps from the banks, +123.5 ps into them; hold +7.2 ps at FF (inside `u_bank2`), +12.1 ps at SS (`make flat-timing`) |
 | Slew at the bank inputs at most 80 ps (the bank's port budget) | worst 60.8 ps at SS at `u_bank4/lk_key[127]` |
 | Port-register skew at most 50 ps | bank 38.3 ps at SS, 35.4 ps at TT, 35.0 ps at FF; top 29.8 ps at SS, 19.2 ps at TT, 13.4 ps at FF |
@@ -75,8 +78,8 @@ The following table gives each target against the figures of run
 | Banks M1 to M6, top M1 to M7, M8 and M9 power only | both levels: no signal above their top layer, no router violation, DRC and LVS pass |
 | SLVT at most 32% of cells | bank 6.95%, top 6.56% of standard cells (`make check-targets`) |
 | Static IR drop within 3% at 1.25 times peak (0.8% bank, 1.6% top, at peak) | bank 0.58% on VDD and 0.79% on VSS at 68.9 mW; top 1.06% on VDD and 1.02% on VSS at 566 mW (`make ir-top`); sum at 1.25 times peak 2.05% on VDD and 2.26% on VSS (`make ir-sum`). The sign-off command's own top figure (4.92% and 5.08%) draws each bank at one node |
-| Cells, bank (estimate 23,500) | 20,285 at synthesis |
-| Cells, top (estimate 14,000) | 17,683 at synthesis (the eight banks not counted) |
+| Placed cells, bank (estimate 23,500, Caddo-ACL Specification, section 3.6) | 37,753 standard cells, 14,090 of them hold buffers (20,285 at synthesis) |
+| Placed cells, top (estimate 14,000 without the banks) | 28,276 standard cells (17,683 at synthesis), so about 330,300 for the block against the specification's estimate of 202,000 |
 | SRAM macros | 136 (16 `fakeram_256x128` and 1 `fakeram7_128x64` in each bank) |
 | Testbench, coverage, mutants | bank: bench, coverage (100% of lines and branches), mutants (all killed), gate-level simulation and equivalence pass; top: bench 16/16, coverage, gate-level simulation and equivalence pass, mutants 30 of 30 and 19 of 20 caught (survivor 99, argued equivalent in the Caddo-ACL Specification, section 13.3) |
 
@@ -89,20 +92,19 @@ Closed: the interface and specification, the Murphi models of the move
 ordering, the Python reference model and its cases, the RTL of both levels
 (frozen, Caddo-ACL Specification, section 12.8, whose table lists every
 later change with its reason), both testbenches with their workload, mutant
-and coverage checks, the constraints of both modes, the flow of both levels
-to GDS with an ECO stage each, one `make signoff` from a clean checkout
-(run `signoff_run_2`), and the hand-off views (`make views` passes every
-check on that run's databases, in the same clean clone). The bank is signed off
-(SIGNOFF PASS, also with `signoff run --release`). The grid note, the
-integration notes and the specification's budget, power and size tables give
-the figures of these databases. A clean-clone CI run at commit `2fa9048`
-passed all 13 steps in 19 minutes 32 seconds on an otherwise idle machine,
-within the aim of 20, the top's mutant check taking 1,170 s of it on 13
-threads (19 minutes 2 seconds for 12 steps at commit `82ae95c`, before the
-update slot reset run joined).
+and coverage checks, the four-state reset check, the constraints of both
+modes, the flow of both levels to GDS with an ECO stage each, and the bank's
+sign-off (SIGNOFF PASS in runs `signoff_run_2` and `signoff_run_3`, and with
+`signoff run --release` on the same layout in run `bank_release_1`). The
+hand-off views passed every check of `make views` on the release 1.0
+databases; they were not written from the current top. A clean-clone CI run
+at commit `2fa9048` passed all 13 steps in 19 minutes 32 seconds on an
+otherwise idle machine; the current benches were not timed in a whole CI
+run.
 
 Open, and not signed off:
 
+- Top setup at SS: -6.1 ps at one endpoint in run `signoff_run_3` (pending row with its figure). The next step is the path itself, since repair passes no longer gain.
 - Drop at the top: the sign-off analysis of signoff 1.6d draws each bank's
   power from one node at the bank's centre, and reads 4.92% and 5.08% there
   (pending row starting with 'tool:'; tried again on runs `top_eco_4`,
@@ -130,8 +132,14 @@ Open, and not signed off:
   on through the core reset, a fault that all twelve sign-off runs pass, so
   the sign-off mutant check, which repeats only those twelve runs, does not
   see that class of fault.
-- The CI aim of 20 minutes is met with 28 seconds to spare on an idle
-  machine (commit `2fa9048`); the top's mutant check sets the total.
+- The CI aim of 20 minutes was met with 28 seconds to spare on an idle
+  machine at commit `2fa9048`. The top bench's busy run is longer now, and
+  the top's mutant check, which sets the total, has not been timed in CI
+  since.
+- The figures that the Caddo-ACL Specification (sections 3.6, 11.3, 12.4 and
+  12.4.1), the Integration Notes and the grid note take from the top's
+  databases are those of release 1.0 (runs `top_eco_9` and
+  `flat_timing_7`), not of the current top.
 
 ## Using the repository
 
