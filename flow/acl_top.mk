@@ -47,11 +47,17 @@ TOP_ECO_SLEW_MARGIN  ?= 20
 # Run top_eco_5 left -0.8 ps of setup after slew repair, and a second pass
 # on its result closed it (run top_eco_6).
 TOP_ECO_PASSES       ?= 2
+# Threshold swaps alone first, to 30 ps. On the ECO result of run
+# signoff_run_3 (-6.1 ps at SS), swapping every LVT cell of the paths within
+# 30 ps to SLVT gave +19.3 ps over the top, and +52 ps on the path that
+# missed (u_key_pipe.op[5] to u_update.up_set_index[54]), read on the
+# extracted wires in an openroad session.
+TOP_ECO_SWAP_SETUP_MARGIN ?= 30
 
 .PHONY: acl_top-eco
 acl_top-eco: FLOW_DONT_USE += BUFx16f_ASAP7* BUFx24_ASAP7*
 acl_top-eco:
-	$(call eco_recipe,acl_top,$(TOP_ECO_SOURCE),$(TOP_ECO_WORK),$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_SLEW_MARGIN),$(TOP_ECO_PASSES))
+	$(call eco_recipe,acl_top,$(TOP_ECO_SOURCE),$(TOP_ECO_WORK),$(TOP_ECO_SETUP_MARGIN),$(TOP_ECO_HOLD_MARGIN),$(TOP_ECO_SLEW_MARGIN),$(TOP_ECO_PASSES),$(TOP_ECO_SWAP_SETUP_MARGIN))
 
 # ----------------------------------------------------------------------------
 # Bump map

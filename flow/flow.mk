@@ -84,7 +84,8 @@ ECO_SLEW_MARGIN  ?= 20
 ECO_PASSES       ?= 1
 
 # level, folder of the routed database, work folder, the setup, hold and
-# slew margins, then the passes at most
+# slew margins, the passes at most, then the setup margin of the threshold
+# swaps ahead of the other repair moves (empty: no such round)
 define eco_recipe
 	test -s $(2)/5_route.odb
 	rm -rf $(3)/results/asap7/$(1)/eco $(3)/logs/asap7/$(1)/eco $(3)/reports/asap7/$(1)/eco
@@ -93,7 +94,8 @@ define eco_recipe
 	pass=1; stem=5_4_eco; while true; do \
 	  $(call flow_make,$(1),eco) WORK_HOME=$(abspath $(3)) RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl \
 	    RUN_LOG_NAME_STEM=$$stem ECO_PASS=$$pass ECO_PASSES=$(7) \
-	    ECO_SETUP_MARGIN=$(4) ECO_HOLD_MARGIN=$(5) ECO_SLEW_MARGIN=$(6) run || exit 1; \
+	    ECO_SETUP_MARGIN=$(4) ECO_HOLD_MARGIN=$(5) ECO_SLEW_MARGIN=$(6) \
+	    ECO_SWAP_SETUP_MARGIN='$(8)' run || exit 1; \
 	  grep -q "^ECO: done" $(3)/logs/asap7/$(1)/eco/$$stem.log || exit 1; \
 	  grep -q "^ECO: another pass" $(3)/logs/asap7/$(1)/eco/$$stem.log || break; \
 	  pass=$$((pass + 1)); stem=5_4_eco_pass$$pass; \

@@ -186,6 +186,17 @@ if {[info exists eco_level_steps_incremental]} {
   source $eco_level_steps_incremental
 }
 repair_design -slew_margin $slew_margin
+# Threshold swaps come first, to a wider margin where the level sets one
+# (ECO_SWAP_SETUP_MARGIN). A swap keeps the cell's outline, pins and wires
+# (footprint below), so what it gains reads the same on the extracted wires
+# once routed, while the other moves change wires whose parasitics stand
+# on placement estimates until routing. On the top of run signoff_run_3 the
+# general repair's estimate read +11.2 ps at SS where its routed result read
+# -6.1 ps, and a third pass read +18.2 ps against -6.7 ps once routed.
+if {[info exists ::env(ECO_SWAP_SETUP_MARGIN)] && $::env(ECO_SWAP_SETUP_MARGIN) ne ""} {
+  repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SWAP_SETUP_MARGIN) \
+    -skip_buffer_removal -verbose
+}
 # Removing a buffer left the incremental global route without a segment at
 # a pin, and repair stopped with GRT-0703 (run top_eco_3), so buffers stay.
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
