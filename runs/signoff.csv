@@ -18,16 +18,16 @@ acl_top,bench_chain_start_ns,4975
 acl_top,bench_cycles,13498
 acl_top,bench_latency_cycles,10
 acl_top,bench_lookup_rate_permille,875
-acl_top,cell_area_um2,4058.39
+acl_top,cell_area_um2,4054.38
 acl_top,core_area_um2,485466
 acl_top,die_area_um2,486640
 acl_top,excepted_endpoints,1450
 acl_top,exceptions,10
-acl_top,hold_slack_ns,0.007377
+acl_top,hold_slack_ns,0.009957
 acl_top,max_delays_ns,1
 acl_top,period_ns,1
-acl_top,power_mw,566.556
-acl_top,setup_slack_ns,-0.006137
+acl_top,power_mw,566.568
+acl_top,setup_slack_ns,0.003324
 acl_top,synth_cells,17526
 acl_top,timed_endpoints,21496
-acl_top,wire_length_um,744782
+acl_top,wire_length_um,744755
