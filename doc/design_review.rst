@@ -231,13 +231,12 @@ reason why there is none. The top testbench runs are those of
        top_eco_7, run flat_timing_6), setup into every bank passes flat
        with +89.8 ps or more, and the edges into the banks carry 64 to
        69 ps of clock OCV; hold from the banks misses by 2.8 ps at SS into
-       a west half merge register on a late leaf. On runs top_eco_9 and
-       signoff_run_1 (run flat_timing_7) flat timing passes at SS and FF in
-       both modes, with +10.5 ps of setup at the top's key input, +123.5 ps
-       into the banks (45.2 to 45.8 ps of CRPR against 66 to 69 ps of clock
-       OCV), +47.6 ps from them and +7.2 ps of hold at FF. The top's sign-off
-       run on that database leaves only the drop row starting with 'tool:'
-       open (run top_signoff_7), and the flat timing row has left the
+       a west half merge register on a late leaf. In run signoff_run_4 flat
+       timing passes at SS and FF in both modes, with +3.3 ps of setup at the
+       top's key input, +107.3 ps into the banks (45 to 48 ps of CRPR against
+       66 to 69 ps of clock OCV), +14.0 ps from them and +6.5 ps of hold at
+       FF. The top's sign-off run on that database leaves only the drop row
+       starting with 'tool:' open, and the flat timing row has left the
        pending list.
    * - R14
      - The sign-off configuration added the specification's 2.0 and 0.8 mW to
@@ -255,8 +254,8 @@ reason why there is none. The top testbench runs are those of
        ``make ir-sum`` on the rebuilt levels. On runs bank_eco_3 and
        top_eco_4 the bank reads 0.58% and 0.79% at 68.9 mW, the top 1.06%
        and 1.02% at 565 mW, and the sum at 1.25 times peak 2.05% and 2.26%
-       against 3%. On run top_eco_9 the top reads the same at 566 mW, and
-       so does the sum.
+       against 3%. In run signoff_run_4 the top reads the same at 567 mW,
+       and so does the sum.
    * - R15
      - A core reset that reaches the core while a ``COMMAND`` write waits for
        its second status copy. The control logic enters reset one cycle after

@@ -84,12 +84,12 @@ rail at the points of the bump map (run top_ir_1). ``make ir-sum`` scales
 both figures to 1.25 times that power and adds them.
 
 The following table gives the figures of the final databases, at peak
-power and at 1.25 times peak, against the limits of each level. Run
-signoff_run_2 (``make signoff`` from a clean checkout, release 1.0) rebuilt
-both levels and gave the same figures in its drop checks.
+power and at 1.25 times peak, against the limits of each level. The top's
+figures are those of run signoff_run_4. The bank's are those of run
+signoff_run_3, which equal those of release 1.0 (run signoff_run_2).
 
 ======  =========================  =========================  ==================
-Rail    Bank, at 68.9 mW           Top, at 566 mW             Sum at 1.25 x peak
+Rail    Bank, at 68.9 mW           Top, at 567 mW             Sum at 1.25 x peak
 ======  =========================  =========================  ==================
 VDD     0.58% (4.03 mV)            1.06% (7.45 mV)            2.05% against 3%
 VSS     0.79% (5.52 mV)            1.02% (7.14 mV)            2.26% against 3%
@@ -102,10 +102,10 @@ flow had placed before the ECO stage. The ECO stage's threshold swaps raised the
 66.2 mW, and its VSS drop from 0.52%, and the VSS figure now leaves 0.01%
 of the bank's share.
 
-The top figures are from ``make ir-top`` on run top_eco_9, with each bank's
-current spread over its straps as the bank's own analysis draws it, at the
-power of the top's sign-off run top_signoff_7 (566.5 mW, with 98.4 mA drawn
-by each bank). Its worst points lie on the M6 straps of
+The top figures are from ``make ir-top`` in run signoff_run_4, with each
+bank's current spread over its straps as the bank's own analysis draws it, at
+the power of the top's sign-off in that run (566.6 mW, with 98.4 mA drawn by
+each bank). Its worst points lie on the M6 straps of
 ``u_bank3`` (``VDD``, at 1373.4, 202.3 um) and ``u_bank4`` (``VSS``, at
 203.4, 105.1 um), over their memory rows. The grid of the flow has M8 pairs
 of 1.9 um every 7.2 um and three 2.0 um M9 straps under each bump column,
@@ -114,4 +114,4 @@ before it (1.6 um M8 every 10.8 um and one 1.6 um M9 strap a column) the top
 read 2.18% and 2.27% at the old count of 98.7 mW a bank (run top_final_1).
 ``make ir-sum`` scales both levels' figures to 1.25 times their power and
 adds them. The sign-off analysis of the top, with a bank at one node, reads
-4.92% on VDD and 5.08% on VSS on the same database (run top_signoff_7).
+4.92% on VDD and 5.08% on VSS on the same database (run signoff_run_4).

@@ -17,13 +17,14 @@ written through a register port at the west end. The block holds eight
 copies of the hardened partition ``acl_bank``, which the chip does not see
 separately. The switch places four such blocks, one per pipeline.
 
-The figures in these notes were read from the routed databases of runs
-top_eco_9 (top) and bank_eco_3 (bank), which ``make signoff`` from a clean
-checkout rebuilt to the same figures in run signoff_run_2 (release 1.0): the clock figures from ``make views`` (section 9) and
-``make check-targets``, the pin figures from the Liberty views of
-``make views``, the scan chains from ``make scan-shift``, the supply pins
-from the LEF. The
-bank is signed off, and the top's open items are listed in the README.
+The figures in these notes were read from the routed databases of run
+signoff_run_4. Its top is the ECO result of that run, and its bank is that of
+run signoff_run_3, whose figures equal those of release 1.0 (runs bank_eco_3
+and signoff_run_2). The clock figures come from ``make views`` (section 9)
+and ``make check-targets``, the pin figures from the Liberty views of
+``make views``, the scan chains from ``make scan-shift``, and the supply pins
+from the LEF. The bank is signed off, and the top's open items are listed in
+the README.
 
 2. Outline and pins
 ===================
@@ -111,30 +112,30 @@ spread from the earliest to the latest register of the row.
 =========  ===========================  =====  =====  =====  ======  =====
 Corner     Sinks of the clock           Count  Min    Mean   Max     Skew
 =========  ===========================  =====  =====  =====  ======  =====
-SS         ``clk``, top registers       4,002  907.8  938.9  1055.6  147.7
-SS         ``clk``, port registers      137    910.7  921.5  924.5   13.8
-SS         ``clk``, bank pins           8      573.6  588.4  617.7   44.1
-SS         ``reg_clk``, all registers   404    332.5  342.8  349.1   16.5
-SS         ``reg_clk``, port registers  335    332.5  342.8  349.1   16.5
-TT         ``clk``, top registers       4,002  680.5  701.2  810.9   130.3
-TT         ``clk``, port registers      137    683.9  694.6  697.6   13.7
-TT         ``clk``, bank pins           8      436.4  449.4  475.3   38.8
-TT         ``reg_clk``, all registers   404    258.3  265.6  270.3   11.9
-TT         ``reg_clk``, port registers  335    258.3  265.7  270.3   11.9
-FF         ``clk``, top registers       4,002  548.4  563.3  669.9   121.4
-FF         ``clk``, port registers      137    553.3  564.0  567.3   13.9
-FF         ``clk``, bank pins           8      357.5  369.6  393.7   36.2
-FF         ``reg_clk``, all registers   404    217.2  222.9  226.6   9.4
-FF         ``reg_clk``, port registers  335    217.2  223.0  226.6   9.4
+SS         ``clk``, top registers       4,002  887.7  939.5  989.1   101.4
+SS         ``clk``, port registers      137    941.5  947.1  953.7   12.3
+SS         ``clk``, bank pins           8      569.2  586.9  615.9   46.7
+SS         ``reg_clk``, all registers   404    325.4  334.5  341.7   16.3
+SS         ``reg_clk``, port registers  335    325.5  336.2  341.7   16.2
+TT         ``clk``, top registers       4,002  667.6  701.1  751.0   83.4
+TT         ``clk``, port registers      137    709.2  714.5  719.6   10.4
+TT         ``clk``, bank pins           8      429.6  447.4  466.7   37.2
+TT         ``reg_clk``, all registers   404    250.7  259.6  265.1   14.4
+TT         ``reg_clk``, port registers  335    251.7  261.1  265.1   13.4
+FF         ``clk``, top registers       4,002  536.0  563.3  614.2   78.2
+FF         ``clk``, port registers      137    573.6  579.2  584.8   11.2
+FF         ``clk``, bank pins           8      349.6  368.0  381.5   31.9
+FF         ``reg_clk``, all registers   404    209.9  218.0  222.5   12.6
+FF         ``reg_clk``, port registers  335    210.9  219.4  222.5   11.6
 =========  ===========================  =====  =====  =====  ======  =====
 
 Each bank's registers see ``clk`` at the bank's pin plus the insertion
 delay inside the bank, which the bank's views record as 255.6 to 384.8 ps at
 SS, 201.3 to 315.0 ps at TT and 171.0 to 275.9 ps at FF. Across the whole
-block ``clk`` therefore reaches its registers between 829 and 1,056 ps at
-SS, 638 and 811 ps at TT, and 529 and 670 ps at FF (``make check-targets``). The clock tree was
-built to bring the bank registers level with the top's, not to a target
-insertion delay.
+block ``clk`` therefore reaches its registers between 825 and 1,001 ps at
+SS, 631 and 782 ps at TT, and 521 and 657 ps at FF (``make check-targets``).
+The clock tree was built to bring the bank registers level with the top's,
+not to a target insertion delay.
 
 The port budgets of section 4 count from the mean arrival at the registers,
 so the chip must clock the parser's and the action stage's registers about
@@ -181,13 +182,13 @@ that the input may arrive after that edge.
 ==========================  ========  ===============  ===============
 Pins                        Clock     SS               FF
 ==========================  ========  ===============  ===============
-``key_*`` inputs, setup     clk       -543 at most     -347 at most
-``key_*`` inputs, hold      clk       677 at most      427 at most
-``key_ready``               clk       1,319 to 1,338   786 to 793
-``res_*``                   clk       1,042 to 1,151   628 to 687
-``rp_*`` inputs, setup      reg_clk   694 at most      492 at most
-``rp_*`` inputs, hold       reg_clk   82 at most       51 at most
-``rp_ack``, ``rp_rdata``    reg_clk   721 to 867       462 to 598
+``key_*`` inputs, setup     clk       -543 at most     -359 at most
+``key_*`` inputs, hold      clk       671 at most      424 at most
+``key_ready``               clk       1,333 to 1,345   809 to 823
+``res_*``                   clk       1,029 to 1,196   623 to 729
+``rp_*`` inputs, setup      reg_clk   619 at most      405 at most
+``rp_*`` inputs, hold       reg_clk   48 at most       25 at most
+``rp_ack``, ``rp_rdata``    reg_clk   696 to 854       449 to 575
 ==========================  ========  ===============  ===============
 
 Each figure spans the group's pins and both edges, with the clock-to-output
@@ -263,7 +264,7 @@ In shift mode ``scan_en`` is held at 1 and both clocks run at 100 MHz, with
 the scan enable of every flop and the test enable of every clock gate
 (``ICGx4_ASAP7_75t_L``, 90 in the top and 36 in each bank), so every gated
 flop is clocked while it shifts. Its distribution is a buffer tree, and the
-Liberty views ask it to be stable about 5.1 ns (SS) before the ``clk`` edge,
+Liberty views ask it to be stable about 5.2 ns (SS) before the ``clk`` edge,
 so it must change at least one shift cycle ahead of the first shift or
 capture edge.
 
@@ -288,9 +289,10 @@ top's sign-off configuration by ``make acl_top-bumps``.
 Strap layers, pitches and the drop of each rail against this bump map are
 given in the Caddo-ACL Grid Note, sections 1 to 3. At 1.25 times peak power
 the bank's and the top's drops add up to 2.05% on ``VDD`` and 2.26% on
-``VSS``, against the specification's 3% (``make ir-sum`` on runs top_eco_9
-and bank_eco_3). The sign-off command's own analysis of the top, which draws
-each bank from one node, reads more and is not signed off (README, Status).
+``VSS``, against the specification's 3% (``make ir-sum`` in run
+signoff_run_4, with the bank's sign-off of run signoff_run_3). The sign-off
+command's own analysis of the top, which draws each bank from one node, reads
+more and is not signed off (README, Status).
 
 8.2 Routing layers
 ------------------
@@ -341,9 +343,10 @@ differ from them in the reference register alone, because the clock gates
 whose test enable is held stop the clock in OpenSTA, and the mean is taken
 over the ungated registers. The reference then moved by about 28 ps at SS,
 against budgets of 5 ns (run top_signoff_2). Both statements were checked
-by comparing the written files line by line with the constraints that the
-sign-off runs wrote (``effective.sdc``, with the units made alike), at each
-mode and corner, on runs top_signoff_7 and signoff_run_1 (bank).
+by comparing the written files with the constraints that the sign-off runs
+wrote (``effective.sdc``, with the units made alike), at each mode and corner,
+on the top's sign-off of run signoff_run_4 and the bank's of run
+signoff_run_3.
 
 Each hand-off fails if one of its checks fails. The LEF must match the
 database's outline, pin names, directions, uses and pin layers, with both
@@ -355,10 +358,9 @@ bank's GDS. The modes must be those of the sign-off configuration. The
 netlist is read back into sta with its SPEF and the ``func`` constraints at
 SS, timed once, and may leave no net with a load unannotated.
 ``make views`` also requires the bank's views to equal those that the top
-was built with. On runs top_eco_9 and bank_eco_3 every check passed, and
-the read-back gave the worst setup and hold at SS of the sign-off runs (top
-+10.5 and +19.3 ps, the figures of run top_signoff_7; bank +24.8 and
-+38.1 ps).
+was built with. On the databases of run signoff_run_4 every check passed,
+and the read-back gave the worst setup and hold at SS of the sign-off runs
+(top +3.3 and +18.6 ps, bank +24.8 and +38.1 ps).
 
 10. Estimates
 =============

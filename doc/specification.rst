@@ -209,7 +209,7 @@ cells. It is checked at the first synthesis and again on the routed bank
 The measured sizes of both levels are given in the following table, against
 the estimates of section 12.7. The bank's figures are from run bank_eco_3
 (rebuilt to the same netlist in run signoff_run_1) and the top's from run
-top_eco_9. Synthesis counts the standard cells of the netlist without the
+signoff_run_4. Synthesis counts the standard cells of the netlist without the
 macros (the synthesis report of each run). The routed count and area, read
 from the final database of each run, leave out the macros, taps, fillers and
 decaps.
@@ -219,7 +219,7 @@ Level     Estimate  Synthesis   Routed       Routed area      Planned size
 ========  ========  ==========  ===========  ===============  ==============================
 acl_bank  23,500    20,285      37,753       4,857 um2        20,300 at synthesis, 37,800
                                                               routed
-acl_top   14,000    17,683      28,656       4,099 um2        17,700 at synthesis, 28,700
+acl_top   14,000    17,526      28,231       4,054 um2        17,700 at synthesis, 28,700
                                                               routed
 ========  ========  ==========  ===========  ===============  ==============================
 
@@ -231,14 +231,15 @@ counted), and 2,725 buffers of placement repair, which the estimate left
 out. It ends 61% over the estimate. Its outline already follows the routed
 area (section 12.1).
 
-Synthesis of the top came in 26% over its estimate. The first synthesis of
+Synthesis of the top came in 25% over its estimate. The first synthesis of
 the top gave 18,441 cells (run top_place_1), the RTL after the changes of
-section 12.8 gave 18,622 (run top_final_1) and the sources of run top_eco_9
-give 17,683, so the estimate was low from the start. The flow then added
-3,630 hold buffers, 5,250 buffers of placement repair and 1,210 buffers on
-long wires (counted by instance name on the final database). The planned
-sizes above replace both estimates. At 4,099 um2 the top's cells take about
-8% of the spine's 53,750 um2, against the 5% of section 12.2.
+section 12.8 gave 18,622 (run top_final_1) and the sources of runs
+signoff_run_3 and signoff_run_4 give 17,526, so the estimate was low from the
+start. The flow then added 3,496 hold buffers, 5,224 buffers of placement
+repair and 1,042 buffers on long wires (counted by instance name on the final
+database). The planned sizes above replace both estimates. At 4,054 um2 the
+top's cells take about 8% of the spine's 53,750 um2, against the 5% of section
+12.2.
 
 4. Top level
 ============
@@ -1170,7 +1171,7 @@ and the 0.8 mW of a ``fakeram7_128x64`` that the grid must carry, so every
 drop is judged at or above peak. The following table gives the peak power
 at that count, at the typical corner, from the power check of the bank's
 workload run in run signoff_run_1 (on the bank of run bank_eco_3) and of the
-top's in run top_signoff_7 (on run top_eco_9).
+top's in run signoff_run_4.
 
 ===============================  =============  =======  =============
 Item                             Count          Each     Total
@@ -1178,8 +1179,8 @@ Item                             Count          Each     Total
 ``fakeram_256x128``              128            2.82 mW  361.4 mW
 ``fakeram7_128x64``              8              2.83 mW  22.6 mW
 Logic of the banks               8 banks        21.0 mW  167.6 mW
-Logic of the top                 1                       15.2 mW
-Block at peak                                            about 566 mW
+Logic of the top                 1                       15.3 mW
+Block at peak                                            about 567 mW
 Block at 1.25 times peak                                 about 708 mW
 ===============================  =============  =======  =============
 
@@ -1291,17 +1292,17 @@ flop, 240 ps from clock to output and 55 ps of setup for a macro, with the
 =====  =============================================  ==========  =========  ============  =============
 Edge   Path                                           Fixed part  Clock OCV  Rest          Longest wire
 =====  =============================================  ==========  =========  ============  =============
-0      key pins to key input register                 505 ps      107 ps     388 ps        175 um
-1      key input register to broadcast register       125 ps      96 ps      779 ps        390 um
-2      broadcast register to bank input register      125 ps      67 ps      808 ps        385 um
-3      bank input register to chunk SRAM address      155 ps      39 ps      806 ps        130 um
+0      key pins to key input register                 505 ps      105 ps     390 ps        175 um
+1      key input register to broadcast register       125 ps      37 ps      838 ps        390 um
+2      broadcast register to bank input register      125 ps      66 ps      809 ps        385 um
+3      bank input register to chunk SRAM address      155 ps      40 ps      805 ps        130 um
 4      chunk SRAM to row capture register             295 ps      29 ps      676 ps        40 um
 5      row capture register, AND, match register      125 ps      31 ps      844 ps        210 um
 6      match register, encoder, entry SRAM address    155 ps      21 ps      824 ps        short
-7      entry SRAM to bank output register             295 ps      40 ps      665 ps        30 um
-8      bank output register, four-way first hit,      125 ps      64 ps      811 ps        200 um
+7      entry SRAM to bank output register             295 ps      41 ps      664 ps        30 um
+8      bank output register, four-way first hit,      125 ps      65 ps      810 ps        200 um
        half merge register
-9      half merge register, two-way pick, output      125 ps      94 ps      781 ps        390 um
+9      half merge register, two-way pick, output      125 ps      13 ps      862 ps        390 um
        register
 out    output register to ``res_*`` pins              500 ps      104 ps     396 ps        135 um
 =====  =============================================  ==========  =========  ============  =============
@@ -1309,16 +1310,17 @@ out    output register to ``res_*`` pins              500 ps      104 ps     396
 The clock OCV is the 5% derate on the parts of the launch and capture clock
 paths that the two do not share, which the timer does not credit back. It
 was measured at SS on the worst path of each edge with the banks timed flat
-in the top (run flat_timing_7, on runs top_eco_9 and signoff_run_1), and it
+in the top (run signoff_run_4, with the bank of run signoff_run_3), and it
 comes out of the rest. A stage at a port takes the clock of the register
-that the port delays count from. Edges 2 and 8 carry 64 to 67 ps, since
+that the port delays count from. Edges 2 and 8 carry 65 and 66 ps, since
 each bank hangs on the hub of its half and shares the root and the half's
 trunk with the broadcast and merge registers of that half (section 10.4;
-about 46 ps of CRPR credit). Edges 0, 1, 9 and the outputs carry 94 to
-107 ps: their paths run between the spine centre (the key input and output
-registers, and the port delays' reference register) and a half, and share
-only the root of the tree (10 to 19 ps of credit). Edges 3 to 7 lie inside a
-bank and carry 21 to 40 ps. When the far bank
+45 to 48 ps of CRPR credit). Edge 0 and the outputs carry 104 and 105 ps,
+because their paths run between the port delays' reference register and the
+key input or output registers, which share only the root of the tree (14 ps
+of credit). The worst paths of edges 1 and 9 share more of the tree (78 and
+100 ps of credit) and carry 37 and 13 ps. Edges 3 to 7 lie inside a bank and
+carry 21 to 41 ps. When the far bank
 columns took ``clk`` at the port (run flat_timing_3), edges 2 and 8 carried
 about 100 ps and the centre edges about 60. The figures on the SRAM edges
 rest on the macros' typical view and are estimates.
@@ -1362,7 +1364,7 @@ clock pin is held by the clock slew limit of the top's tree instead.
 
 Section 12.7 sets the top's share from the top's own arrival and required
 times at the bank pins. They were taken with the banks timed flat in the top
-(run flat_timing_7, on runs top_eco_9 and signoff_run_1). For each pin group
+(run signoff_run_4, with the bank of run signoff_run_3). For each pin group
 and bank the check takes the path with the least slack through the group's
 pins and splits the time at the bank pin into the lines below, and a group
 takes the figure of its worst bank. The net across the bank edge is counted
@@ -1388,19 +1390,19 @@ the clock OCV. For hold the clock OCV changes sign. The functional groups at
 SS are derived for setup in the following table (times in ps; ``rst_n`` is
 the bank's core reset input).
 
-.. Printed by scripts/port_budget_tables.py from run flat_timing_7
+.. Printed by scripts/port_budget_tables.py from run signoff_run_4
 
 ===================  ==========  ==========  ===========  ============  ===========  ============  ============
 Line                 ``lk_`` in  ``up_`` in  ``col_`` in  ``rst_n`` in  ``up_`` out  ``col_`` out  ``hit_`` out
 ===================  ==========  ==========  ===========  ============  ===========  ============  ============
-Worst bank           u_bank6     u_bank0     u_bank1      u_bank6       u_bank7      u_bank4       u_bank3
-Capture terms                                                           942.7        923.5         938.0
-Clock skew           348.1       395.8       470.4        362.9         309.2        467.3         319.3
-Data                 508.2       396.1       137.1        288.0         701.8        680.3         675.8
-Clock OCV            52.3        56.3        85.4         53.0          54.4         85.6          50.1
-Arrival or required  908.6       848.2       692.9        703.9         495.7        624.8         531.4
+Worst bank           u_bank4     u_bank0     u_bank3      u_bank6       u_bank7      u_bank0       u_bank3
+Capture terms                                                           947.5        949.8         940.1
+Clock skew           373.3       360.4       339.1        326.3         320.9        298.9         318.0
+Data                 505.6       452.9       298.3        311.1         761.0        644.9         671.0
+Clock OCV            51.6        52.9        52.2         53.7          53.8         77.4          51.6
+Arrival or required  930.5       866.2       689.6        691.1         453.6        526.5         535.4
 Bank budget          956.2       956.2       956.2        956.2         756.2        756.2         756.2
-Margin               47.6        108.0       263.3        252.3         -260.5       -131.3        -224.8
+Margin               25.7        90.0        266.6        265.1         -302.6       -229.7        -220.7
 ===================  ==========  ==========  ===========  ============  ===========  ============  ============
 
 The hold derivation at SS and FF is given in the following table, with the
@@ -1410,22 +1412,22 @@ earliest input arrival and the earliest time at which an output may change
 ================  ==========  ==========  ===========  ============  ===========  ============  ============
 Line              ``lk_`` in  ``up_`` in  ``col_`` in  ``rst_n`` in  ``up_`` out  ``col_`` out  ``hit_`` out
 ================  ==========  ==========  ===========  ============  ===========  ============  ============
-SS worst bank     u_bank7     u_bank7     u_bank7      u_bank2       u_bank5      u_bank5       u_bank1
-SS capture terms                                                     10.5         14.4          12.9
-SS clock skew     312.9       289.9       291.1        337.4         353.3        353.0         363.2
-SS data           88.8        84.8        109.9        208.1         137.1        59.1          73.7
-SS clock OCV      53.8        53.3        53.3         54.8          79.5         79.5          53.5
-SS earliest time  348.0       321.5       347.7        490.8         306.3        387.7         355.9
+SS worst bank     u_bank7     u_bank7     u_bank7      u_bank5       u_bank1      u_bank1       u_bank2
+SS capture terms                                                     -7.9         16.3          -1.5
+SS clock skew     317.6       290.9       291.7        333.0         357.5        358.5         359.7
+SS data           88.5        77.6        107.9        242.6         114.3        59.9          29.8
+SS clock OCV      53.2        52.8        52.8         53.5          52.9         53.0          53.5
+SS earliest time  352.9       315.7       346.8        522.1         288.2        367.9         381.9
 SS bank budget    356.2       356.2       356.2        356.2         356.2        356.2         356.2
-SS margin         -8.2        -34.7       -8.5         134.6         49.9         -31.5         0.3
-FF worst bank     u_bank7     u_bank7     u_bank7      u_bank7       u_bank5      u_bank6       u_bank1
-FF capture terms                                                     -2.2         11.6          3.0
-FF clock skew     162.6       157.8       157.3        175.7         204.3        298.8         197.9
-FF data           45.9        44.4        46.0         130.4         87.8         102.6         29.0
-FF clock OCV      35.3        35.8        35.7         36.0          51.0         39.5          33.5
-FF earliest time  173.2       166.4       167.6        270.1         165.3        247.3         205.4
+SS margin         -3.3        -40.5       -9.4         165.9         68.0         -11.7         -25.7
+FF worst bank     u_bank7     u_bank7     u_bank5      u_bank0       u_bank1      u_bank2       u_bank2
+FF capture terms                                                     9.9          14.1          3.0
+FF clock skew     163.9       158.1       167.0        188.0         211.6        207.9         201.3
+FF data           45.7        46.1        49.1         134.8         86.8         26.0          20.4
+FF clock OCV      34.8        35.3        50.3         34.2          34.6         34.1          33.8
+FF earliest time  174.8       168.9       165.7        288.7         169.3        230.1         217.7
 FF bank budget    227.8       227.8       227.8        227.8         227.8        227.8         227.8
-FF margin         -54.5       -61.4       -60.2        42.3          62.5         -19.6         22.3
+FF margin         -52.9       -58.9       -62.0        60.9          58.4         -2.3          10.1
 ================  ==========  ==========  ===========  ============  ===========  ============  ============
 
 The scan group is timed in ``shift``, where the top's scan ports take 5 ns of
@@ -1436,39 +1438,39 @@ following table (times in ps).
 ===============  ============  =============  ===========  ============
 Line             SS setup, in  SS setup, out  SS hold, in  SS hold, out
 ===============  ============  =============  ===========  ============
-Worst bank       u_bank3       u_bank6        u_bank0      u_bank1
-Capture terms                  9950.3                      16.7
-Clock skew       350.3         350.4          343.7        356.0
-Data             5910.3        331.2          49.4         45.3
-Clock OCV        89.2          90.0           89.8         89.4
-Time at the pin  6349.8        9879.6         303.2        416.8
+Worst bank       u_bank3       u_bank6        u_bank0      u_bank4
+Capture terms                  9948.1                      15.7
+Clock skew       358.2         332.3          338.7        373.1
+Data             5890.5        303.5          67.1         1.0
+Clock OCV        86.4          85.6           87.2         51.6
+Time at the pin  6335.1        9891.4         318.7        439.4
 Bank budget      956.2         9756.2         356.2        356.2
-Margin           -5393.6       123.4          -53.0        -60.6
+Margin           -5378.9       135.2          -37.5        -83.2
 ===============  ============  =============  ===========  ============
 
-At FF the scan inputs arrive 69.8 ps before the budget and the scan
-outputs must hold 7.5 ps past it.
+At FF the scan inputs arrive 71.1 ps before the budget and the scan
+outputs must hold 21.8 ps past it.
 
-At SS the clock OCV of the key, update and reset inputs and of the read-data
-and result outputs is 50 to 56 ps, because each bank hangs on the hub of its
-half and shares the root and the half's trunk with the top registers that it
-talks to (section 12.4; about 45 ps of CRPR credit). The column groups carry
-85 ps: their worst paths run to and from column bus registers (bits 1 and 15
-of ``u_col_bus.half_column``, for instance) that share only the root with the
-bank's clock. The key inputs arrive 47.6 ps before the budget (75.9 ps after
-it in run flat_timing_3, when the far bank columns took ``clk`` at the port),
-and the update, column and reset inputs 108 to 263 ps before it. At the
-outputs the top needs the data 131 to 261 ps before the budget lets the bank
-deliver it, because the read-data, column and result nets run for up to
-702 ps to the registers at the middle of each half. The flat paths from the
-bank outputs still pass (47.6 ps at worst, from ``up_rdata[7]`` of
-``u_bank7``), since the bank's output registers launch well before the
-budget's limit. For hold, the key, update and column inputs change up to
-34.7 ps before the budget's earliest time at SS and 61.4 ps at FF, so the
-bank's own hold check assumes a later change than the top delivers; the reset
-input changes after it. The column outputs must hold up to 31.5 ps past the
-reference clock at SS and 19.6 ps at FF, and the read-data and result outputs
-meet the budget's 0 ps.
+At SS the clock OCV of every functional group but the column outputs is 52
+to 54 ps, because each bank hangs on the hub of its half and shares the root
+and the half's trunk with the top registers that it talks to (section 12.4;
+45 to 48 ps of CRPR credit). The column outputs carry 77 ps, because their
+worst path runs from ``u_bank0`` to a column bus register (bit 3 of
+``u_col_bus.half_column``) that shares only the root with the bank's clock.
+The key inputs arrive 25.7 ps before the budget (75.9 ps after it in run
+flat_timing_3, when the far bank columns took ``clk`` at the port), and the
+update, column and reset inputs 90 to 267 ps before it. At the outputs the
+top needs the data 221 to 303 ps before the budget lets the bank deliver it,
+because the read-data, column and result nets run for up to 761 ps to the
+registers at the middle of each half. The flat paths from the bank outputs
+still pass (14.0 ps at worst, from ``up_rdata[8]`` of ``u_bank7``), since the
+bank's output registers launch well before the budget's limit. For hold, the
+key, update and column inputs change up to 40.5 ps before the budget's
+earliest time at SS and 62.0 ps at FF, so the bank's own hold check assumes a
+later change than the top delivers. The reset input changes after it. The
+column outputs must hold up to 11.7 ps past the reference clock at SS and
+2.3 ps at FF, and the result outputs 25.7 ps at SS. The read-data outputs
+meet the budget's 0 ps at both corners, and the result outputs at FF.
 
 The budgets that follow from these figures by the rule of section 12.7 are
 listed below, as port delays of the bank's constraints counted from its
@@ -1480,20 +1482,20 @@ runs of both levels and of the flat check.
 =========  ====  ========  =============  ========================================
 Group      Edge  Now (ps)  Proposed (ps)  Figures
 =========  ====  ========  =============  ========================================
-``lk_``    in    600 / 0   560 / -60      552.4, hold -8.2 at SS and -54.5 at FF
-``up_``    in    600 / 0   500 / -70      492.0, hold -34.7 at SS and -61.4 at FF
-``col_``   in    600 / 0   340 / -70      336.7, hold -8.5 at SS and -60.2 at FF
-``rst_n``  in    600 / 0   350 / 0        347.7, hold +134.6 at SS and +42.3 at FF
-``up_``    out   600 / 0   870 / 0        860.5, hold +49.9 at SS and +62.5 at FF
-``col_``   out   600 / 0   740 / -40      731.3, hold -31.5 at SS and -19.6 at FF
-``hit_``   out   600 / 0   830 / 0        824.8, hold +0.3 at SS and +22.3 at FF
-``scan_``  in    600 / 0   6000 / -70     5993.6, hold -53.0 at SS and -69.8 at FF
-``scan_``  out   600 / 0   480 / -70      476.6, hold -60.6 at SS and -7.5 at FF
+``lk_``    in    600 / 0   580 / -60      574.3, hold -3.3 at SS and -52.9 at FF
+``up_``    in    600 / 0   510 / -60      510.0, hold -40.5 at SS and -58.9 at FF
+``col_``   in    600 / 0   340 / -70      333.4, hold -9.4 at SS and -62.0 at FF
+``rst_n``  in    600 / 0   340 / 0        334.9, hold +165.9 at SS and +60.9 at FF
+``up_``    out   600 / 0   910 / 0        902.6, hold +68.0 at SS and +58.4 at FF
+``col_``   out   600 / 0   830 / -20      829.7, hold -11.7 at SS and -2.3 at FF
+``hit_``   out   600 / 0   830 / -30      820.7, hold -25.7 at SS and +10.1 at FF
+``scan_``  in    600 / 0   5980 / -80     5978.9, hold -37.5 at SS and -71.1 at FF
+``scan_``  out   600 / 0   470 / -90      464.8, hold -83.2 at SS and -21.8 at FF
 =========  ====  ========  =============  ========================================
 
-With these budgets the bank's own run would give the key inputs 40 ps more
-and the update, column and reset inputs 100 to 260 ps more, and would keep
-130 to 260 ps after its reference clock for its outputs instead of 400 ps.
+With these budgets the bank's own run would give the key inputs 20 ps more
+and the update, column and reset inputs 90 to 260 ps more, and would keep
+90 to 170 ps after its reference clock for its outputs instead of 400 ps.
 The bank's own run has not been timed with these budgets. The flat run passes
 every path across the bank edge (``make flat-timing``), because the worst top
 path and the latest bank output of a group are not on one path. One budget
