@@ -27,7 +27,8 @@ top_release_1 are ``signoff run --release`` on its databases: the bank
 passes, the top fails on the drop row alone. Run signoff_run_3 repeats the
 steps of make signoff on the repaired command logic in the working checkout.
 Run signoff_run_4 repeats the top's ECO stage, with threshold swaps ahead of
-its other setup repairs, and the top's sign-off and checks on its result.
+its other setup repairs, and the top's sign-off and checks on its result;
+run top_release_2 is ``signoff run --release`` on that top.
 
 ==============  ========  ==============  ==========  ===========  =========  ========  =========  ===========
 Run             Level     Stage reached   WNS (ps)    TNS (ps)     Hold (ps)  Overflow  DRC count  Area (um2)
@@ -91,4 +92,5 @@ top_release_1   acl_top   release         +10.5       0            +9.9       0 
 signoff_run_3   acl_bank  sign-off        +24.8       0            +6.4       0         0          4,857
 signoff_run_3   acl_top   sign-off        -6.1        -6.1         +7.4       0         0          4,058
 signoff_run_4   acl_top   sign-off        +3.3        0            +10.0      0         0          4,054
+top_release_2   acl_top   release         +3.3        0            +10.0      0         0          4,054
 ==============  ========  ==============  ==========  ===========  =========  ========  =========  ===========

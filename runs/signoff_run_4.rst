@@ -63,6 +63,7 @@ flat-timing               12        412 s     pass
 ir-top                    12        279 s     pass
 ir-sum                    1         0 s       pass
 signoff-top, again        12        3,344 s   SIGNOFF OPEN, the drop alone
+release run of the top    12        2,950 s   SIGNOFF FAIL, the drop alone
 ========================  ========  ========  ================================================
 
 The ECO stage's own figures, by its extraction and the flow's constraints::
@@ -149,5 +150,20 @@ Not run
 -------
 
 The bank was not rebuilt, since nothing it reads changed after run
-signoff_run_3. No ``signoff run --release`` of the top is recorded here,
-since its bars accept no open row and the drop row stands open.
+signoff_run_3.
+
+Release run
+-----------
+
+``signoff run signoff/acl_top.toml --release -j 12 --out build/release/acl_top``
+ran once the top's sign-off had ended (2,950 s, excerpt in
+``top_release_2.txt``). It passed every check that the sign-off run passed,
+and the record check, but not the drop, since the release bars accept no
+open row::
+
+    FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 4.9216 % (at most 1.6), 34.5 mV at u_bank2
+          fail drop/VSS: 5.0756 % (at most 1.6), 35.5 mV at u_bank4
+    PASS  record       20 of 20 items passed
+    SIGNOFF FAIL acl_top (not signed off): 30 passed; failed: ir; not
+    applicable: frozen, antenna, faults

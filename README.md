@@ -49,8 +49,10 @@ and `make flat-timing`, `make ir-top` (1.06% and 1.02%), `make ir-sum`,
 command's drop analysis draws each bank's power from one node and reads
 4.92% and 5.08% there, which stands open in `signoff/pending` as a fault of
 the command's model (the row starting with 'tool:'); `make ir-top`, which
-spreads each bank's current over its straps, stands in. No
-`signoff run --release` ran on this top, since its bars accept no open row.
+spreads each bank's current over its straps, stands in. The
+top's release run (`signoff run --release`, run `top_release_2`,
+[excerpt](runs/top_release_2.txt)) passes 30 checks and fails on the drop
+alone, since its bars accept no open row.
 All runs are recorded in [runs/](runs/runs.rst).
 
 Release 1.0 (commit `86bc0a6`, run `signoff_run_2`,
